@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: budgets across boundaries and corners, clock and power plans, and
+the design's own hazards. Each finding below has its failing case, its
+severity, the fix now in the plan, and the test or run that covers it. R1 to
+R14 came from the first review and R15 to R18 from a second reading of the
+plan. The last column names tests that exist; where a test does not exist yet
+the column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With whole slots typed alike, at 3 lanes a 451-word line (7216
+       characters) leaves one character waiting for the next header, and at 4
+       lanes a lone 18-character packet leaves two characters waiting.
+     - Each character is typed. A slot can end a line or packet on some
+       lanes and carry GAP on the others.
+     - bench ``lanes3`` and ``islands`` (lone packet): not run yet
+   * - R2
+     - high
+     - An island write pointer in characters jumps 18 per packet, so a
+       partial Gray capture sends unwritten characters; a count modulo 56
+       flips three bits at its wrap.
+     - Four whole words per packet; only a six-bit Gray packet count
+       crosses.
+     - RTL assertion on the crossing count (one bit per cycle); bench
+       ``islands`` past two wraps: not run yet
+   * - R3
+     - high
+     - A rate change in mid-block restarted the lanes with SR, so up to 1004
+       characters left without parity and a sink checking RS dropped them.
+     - A stop fills the open block with GAP, sends its parity, then reports
+       stopped.
+     - bench ``fallback``, sink checks RS on every block, stops at the start,
+       middle and end of a block: not run yet
+   * - R4
+     - medium
+     - The nine-cycle read-to-port bound held only for a word's first slot.
+     - Per-slot reads of only the needed slices, a read address per macro,
+       position and level in characters; seven cycles for every character.
+     - RTL assertion on the read-to-lane latency; Murphi read pipeline
+       model: not run yet
+   * - R5
+     - medium
+     - Two packets in one macro word let a read meet a write to the same
+       word with arbitrary clock phase.
+     - Four whole words per packet.
+     - own macro models give unknown data on a same-word collision; bench
+       ``islands`` with writes during reads: not run yet
+   * - R6
+     - medium
+     - The 750 ps phase limit equals the source's own phase, so a
+       delay-annotated switch run fails on every cycle; an output test mux
+       cost 50 ps of insertion.
+     - Switch figure measured with zero-delay cells and 50% duty sources;
+       duty distortion held by the pulse-width check; no output test mux.
+     - own switch script over 1,000 switches each way: not written yet
+   * - R7
+     - medium
+     - The platform's two-clock macro models have one clock and OR each
+       write into the old word.
+     - Own models with the LEF's pins, masked writes and unknown data on a
+       same-word collision.
+     - sign-off ``macros`` check and gate-level runs: not run yet
+   * - R8
+     - high
+     - An aclk reset alone at 4x10 reset ``phy_rate`` and the select, so the
+       PHY relocked ``lclk_hi`` while it clocked the link.
+     - Rate, select and ``phy_rate`` reset only with ``lclk_rst_n``; an aclk
+       reset stops the scheduler normally.
+     - bench ``reset_a`` at 4x10 mid-line: not run yet
+   * - R9
+     - high
+     - After an overflow or a one-sided flush every later header was read as
+       pixels.
+     - A line that meets a full FIFO is completed with pad words; a flush
+       resets the line state on both sides.
+     - bench ``overflow``, ``reset_v`` and ``reset_l``: not run yet
+   * - R10
+     - high
+     - ``phy_ready`` still high from the old lock let the controller select
+       the source before the PHY saw the new rate.
+     - Wait for ``phy_ready`` low then high after the acknowledge; time-out
+       for a PHY that never drops it.
+     - bench PHY model keeping ``phy_ready`` high for the longest allowed
+       time and flagging outputs clocked by a relocking source; Murphi
+       handshake model: not run yet
+   * - R11
+     - high
+     - Synchronizing only the select let both enables be on together, and a
+       select changed mid-switch re-enabled the first side.
+     - Cross-gated enables, status back to aclk, select changed only after
+       done.
+     - own switch script with select changes mid-switch; Murphi handshake
+       model: not run yet
+   * - R12
+     - medium
+     - The switch flops had no usable reset, so an lclk reset stopped
+       ``lclk`` and its own synchronizer never released.
+     - Switch flops have no reset and settle once the select is known.
+     - four-state Icarus run: not written yet; bench ``reset_l``: not run
+       yet
+   * - R13
+     - none
+     - ``isl_ready`` seemed to miss its budget if insertion counted.
+     - Fabric budgets count from the mean register clock arrival.
+     - sign-off ``sdc`` and ``slack`` on the ``isl_*`` ports: not run yet
+   * - R14
+     - medium
+     - With the aclk column inside the macro row, the row fitted only at
+       50,000 cells.
+     - aclk logic at the west ends of the north and south bands.
+     - first floorplan; CI floorplan check: not run yet
+   * - R15
+     - high
+     - A step from 4x8 to 4x6 parked ``lclk`` on ``lclk_lo``, which the PHY
+       then relocked while it drove ``lclk``.
+     - Park on the source that the new rate does not use; at 4x8 to 4x6
+       ``lclk`` stays on ``lclk_hi`` until ``phy_ready`` returns.
+     - bench ``fallback`` with the PHY model flagging outputs clocked by a
+       relocking source; Murphi handshake model: not run yet
+   * - R16
+     - high
+     - An lclk reset set ``phy_rate`` to 4x12 while ``lclk`` ran from
+       ``lclk_hi`` at 4x10, and the lclk domain left reset on a relocking
+       clock.
+     - The reset selects ``lclk_lo``; ``phy_rate`` takes 4x12 and the lclk
+       domain is released only once the switch reports ``lclk`` there.
+     - bench ``reset_l`` at 4x10: not run yet
+   * - R17
+     - high
+     - At 4x6 to 3x6 no clock relocks, so a PHY that keeps ``phy_ready``
+       high made the controller time out and skip 3x6.
+     - The PHY must drop ``phy_ready`` after every ``phy_rate`` change (port
+       specification); the bench's PHY model does.
+     - bench ``fallback`` through 3x6: not run yet
+   * - R18
+     - high
+     - An lclk reset in mid-packet flushed the island FIFO, and the rest of
+       the packet was stored as a new packet with valid BCH parity.
+     - A mid-packet flag that the flush does not clear; beats through the
+       next ``isl_last`` are discarded.
+     - bench ``reset_l`` with a half-sent packet: not run yet

@@ -1,0 +1,540 @@
+Baraboo-FRL interface
+=====================
+
+``frl_tx`` is the FRL transmit link layer of one HDMI 2.1 output port. It takes
+pixels and data-island packets from the hub fabric on ``vclk``, is configured
+over AXI4-Lite on ``aclk``, reads the sink's training status from an SCDC
+status stream, and drives four (or three) PHY lanes with one 18-bit character
+per lane per ``lclk`` cycle. This note gives everything that is seen at the
+ports and registers. Sizes and budgets are derived in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - use
+   * - ``vclk``
+     - 1188 MHz
+     - video and island ports, packer, FIFO write sides
+   * - ``aclk``
+     - 594 MHz, ``vclk`` divided by 2, rising edges aligned
+     - AXI4-Lite, SCDC, ``irq``, training controller
+   * - ``lclk_hi``
+     - 666.7 MHz at 4x12, 555.6 MHz at 4x10, 444.4 MHz at 4x8
+     - link clock for the three high rates
+   * - ``lclk_lo``
+     - 333.3 MHz at 4x6 and 3x6, 166.7 MHz at 3x3
+     - link clock for the three low rates
+   * - ``scan_clk``
+     - 100 MHz
+     - every register while ``test_mode`` is 1
+
+``lclk`` is made inside the block by a glitch-free switch between ``lclk_hi``
+and ``lclk_lo``. Both PHY clocks must run whenever ``lclk_rst_n`` is released,
+except that the PHY may disturb the one it is relocking.
+
+Each domain has an active-low asynchronous reset: ``vclk_rst_n``,
+``aclk_rst_n`` and ``lclk_rst_n``. Assertion acts at once; release is
+synchronized to the domain's clock (two cycles). At power-up all three resets
+must be held low together for at least 16 cycles of ``lclk_lo``, with every
+clock running. A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``vclk_rst_n``
+     - Packer, island intake and the vclk counters return to their defaults.
+       Both FIFOs are flushed on both sides. ``isl_ready`` is low. Pixels
+       offered during the reset are ignored. The link keeps its rate and
+       framing: the scheduler fills the open character block with gap
+       characters and restarts the character stream with an SRL start
+       character (see Framing), so the sink resynchronizes to the next line
+       header. Registers keep their values.
+   * - ``aclk_rst_n``
+     - Registers return to their defaults, so ``LINK_EN`` falls. The AXI
+       ready outputs and ``irq`` are low. The scheduler fills the open block
+       with gap characters and its parity, then stops. The training
+       controller returns to idle at the current rate. The rate, the clock
+       select and ``phy_rate`` are kept. The video FIFO keeps taking pixels
+       until it is full, after which pixels are dropped and counted.
+   * - ``lclk_rst_n``
+     - The scheduler, lanes and FIFO read sides return to their defaults and
+       both FIFOs are flushed on both sides (``isl_ready`` low, pixels
+       offered are dropped and counted). ``phy_lane_en`` is 0. The clock
+       select moves to ``lclk_lo`` at once, and only when the switch reports
+       ``lclk`` running from ``lclk_lo`` is ``phy_rate`` loaded with 4x12 and
+       the lclk domain released. The controller then waits for ``phy_ready``
+       and selects ``lclk_hi``. If ``LINK_EN`` is set, training restarts at
+       4x12.
+
+No port accepts a transfer while the logic behind it is in reset:
+``isl_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
+low. The first transfer can be accepted in the first cycle after the
+synchronized release.
+
+Ports
+-----
+
+Video (north, ``vclk``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``vid_data[35:0]``
+     - in
+     - one pixel, three 12-bit components ``{c2, c1, c0}``
+   * - ``vid_valid``
+     - in
+     - a pixel is offered in this cycle; there is no ready
+   * - ``vid_de``
+     - in
+     - data enable, qualified by ``vid_valid``
+   * - ``vid_hsync``, ``vid_vsync``
+     - in
+     - sync levels, qualified by ``vid_valid``
+
+A cycle with ``vid_valid`` high and ``vid_de`` high is an active pixel. A line
+starts with the first active pixel after a valid cycle with ``vid_de`` low (or
+after reset). The packer takes the top ``bpp/3`` bits of each component, so a
+pixel ``P`` has 24, 30 or 36 bits, ``P = {c2_top, c1_top, c0_top}``. Cycles
+with ``vid_valid`` low are ignored.
+
+Each line in the FIFO has exactly ``H_ACTIVE`` pixels. A DE run that is
+shorter is padded with zero pixels, and one that is longer is cut; each such
+line increments ``LINES_ADJUSTED``. ``H_ACTIVE`` and ``FORMAT`` are sampled at
+the first active pixel of each line.
+
+Island packets (north, ``vclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``isl_data[63:0]``
+     - in
+     - one beat, byte ``i`` of the beat on bits ``8i+7:8i``
+   * - ``isl_valid``
+     - in
+     - a beat is offered
+   * - ``isl_last``
+     - in
+     - last beat of a packet
+   * - ``isl_ready``
+     - out
+     - a beat is accepted in a cycle with ``isl_valid`` and ``isl_ready``
+       high; registered
+
+A packet is four beats, 32 bytes, with ``isl_last`` on the fourth. Bytes 0 to
+2 are the header bytes HB0 to HB2, bytes 3 to 30 are the four subpackets of
+seven bytes (subpacket ``k`` in bytes ``3+7k`` to ``9+7k``) and byte 31 is
+ignored. The fabric sends no BCH parity.
+
+* A packet whose ``isl_last`` comes early is padded with zero beats to four
+  beats and counted as malformed.
+* A packet with no ``isl_last`` on its fourth beat is cut to four beats. The
+  following beats, up to and including the one with ``isl_last``, are
+  accepted and discarded, and the packet is counted as malformed.
+* ``isl_ready`` is high only when the island FIFO has room for a whole
+  packet, or while a packet already started is being received or discarded.
+  It is low during a vclk or lclk reset and for up to four cycles after the
+  last beat of a short packet while padding words are written.
+* If an lclk reset flushes the FIFO while a packet is half received, the
+  intake keeps a mid-packet flag that the flush does not clear. After the
+  flush it accepts and discards beats through the next ``isl_last``, so the
+  rest of the interrupted packet never becomes a packet. This is not counted
+  as malformed. A vclk reset clears the flag.
+
+The island FIFO holds 32 packets. Packets leave in the order they arrived.
+
+AXI4-Lite (west, ``aclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axi_awaddr[7:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
+``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_araddr[7:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``,
+``s_axi_rready``. There are no protection inputs.
+
+* One write and one read are handled at a time. ``s_axi_awready`` and
+  ``s_axi_wready`` are high together while no write response is pending, so
+  the address and data beats are accepted in the same cycle, the first in
+  which both valids are high. The register is written in that cycle's edge,
+  and ``s_axi_bvalid`` rises in the next cycle.
+* ``s_axi_arready`` is high while no read response is pending. ``s_axi_rdata``
+  is registered and ``s_axi_rvalid`` rises in the cycle after the address is
+  accepted.
+* Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes written.
+* The response is OKAY (0) for the addresses in the register table and
+  SLVERR (2) elsewhere. Reads of other addresses return 0, and writes to
+  them change nothing.
+* A read and a write to the same register accepted in the same cycle: the
+  read returns the value from before the write.
+* A write of 1 to an ``IRQ_STATUS`` bit in the same cycle as its event: the
+  event wins and the bit stays set.
+* A counter clear in the same cycle as a count: the clear wins.
+
+SCDC (west, ``aclk``)
+~~~~~~~~~~~~~~~~~~~~~
+
+``scdc_status[15:0]`` with ``scdc_valid``: one status word in each cycle with
+``scdc_valid`` high. The word is ``{ln3, ln2, ln1, ln0}``, four bits per lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nibble
+     - meaning
+   * - 0
+     - the lane passes
+   * - 1 to 8
+     - send link training pattern LTP1 to LTP8 on this lane
+   * - 9 to 0xD
+     - reserved, taken as 0
+   * - 0xE
+     - raise this lane's FFE level by one
+   * - 0xF
+     - move to the next lower rate
+
+The nibble of lane 3 is ignored at 3 lanes. Status words are acted on only in
+the states TRAIN and RUN of the training controller; words that arrive during
+a rate change or while idle are ignored.
+
+Interrupt and test (west)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``irq``
+     - out
+     - ``aclk``, registered, high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0
+   * - ``scan_clk``
+     - in
+     - scan clock, 100 MHz
+   * - ``test_mode``
+     - in
+     - 1 puts ``scan_clk`` on every clock and opens every clock gate and
+       reset synchronizer; 0 in operation
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - eight scan chains; ``scan_out`` is 0 before scan insertion
+
+PHY (south)
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lclk_hi``, ``lclk_lo``
+     - in
+     - PHY clocks
+   * - ``lclk_rst_n``
+     - in
+     - link reset
+   * - ``phy_lane0[17:0]`` to ``phy_lane3[17:0]``
+     - out
+     - one character per lane per ``lclk`` cycle; bit 0 is sent first
+   * - ``phy_lane_en[3:0]``
+     - out
+     - lanes in use; a lane that is off drives 0
+   * - ``phy_ffe[7:0]``
+     - out
+     - FFE level 0 to 3 of lane ``k`` on bits ``2k+1:2k``
+   * - ``phy_rate[2:0]``
+     - out
+     - rate code, table below
+   * - ``phy_ready``
+     - in
+     - asynchronous; the clock of ``phy_rate`` is stable
+
+Every PHY output is launched by ``lclk`` and valid from half an ``lclk``
+period after the rising edge at the ``lclk_hi`` or ``lclk_lo`` pin, so the PHY
+samples it with its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``phy_rate``
+     - rate
+     - lanes
+     - clock
+   * - 0
+     - 4x12 Gbps
+     - 4
+     - ``lclk_hi`` 666.7 MHz
+   * - 1
+     - 4x10 Gbps
+     - 4
+     - ``lclk_hi`` 555.6 MHz
+   * - 2
+     - 4x8 Gbps
+     - 4
+     - ``lclk_hi`` 444.4 MHz
+   * - 3
+     - 4x6 Gbps
+     - 4
+     - ``lclk_lo`` 333.3 MHz
+   * - 4
+     - 3x6 Gbps
+     - 3
+     - ``lclk_lo`` 333.3 MHz
+   * - 5
+     - 3x3 Gbps
+     - 3
+     - ``lclk_lo`` 166.7 MHz
+
+The PHY must behave as follows, and the bench's PHY model does:
+
+* After every change of ``phy_rate``, including one that relocks no clock
+  (4x6 to 3x6), ``phy_ready`` falls within 20 ns and stays low for at least
+  10 ns. It rises when the clock of the new rate is stable.
+* Only the clock of the new rate may be disturbed while ``phy_ready`` is
+  low. ``phy_rate`` changes only while ``lclk`` runs from the other source.
+* ``phy_ready`` does not fall at other times.
+
+Registers
+---------
+
+All registers are 32 bits on ``aclk`` and reset by ``aclk_rst_n`` unless the
+table says otherwise. Unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x46524C31
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - [0] ``LINK_EN``, default 0
+   * - 0x08
+     - ``VIDEO``
+     - RW
+     - [12:0] ``H_ACTIVE`` (1 to 8191, default 3840; 0 is taken as 1),
+       [17:16] ``FORMAT`` (0: 24 bpp, 1: 30 bpp, 2: 36 bpp, 3: taken as 2;
+       default 1)
+   * - 0x0C
+     - ``LINK``
+     - RW
+     - [7:0] ``SR_PERIOD``, super blocks from one SR to the next (0 is taken
+       as 1, default 16); [31:16] ``TRAIN_TIMEOUT`` in units of 16 aclk
+       cycles (0 is taken as 65536, default 1024, about 27.6 us)
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - [2:0] ``RATE``; [3] ``LINK_UP``; [4] ``TRAINING``; [5] ``LINK_DOWN``;
+       [6] ``ON_HI``, [7] ``ON_LO``, the switch reports ``lclk`` from that
+       source; [8] ``PHY_READY``; [11:9] controller state, table below
+   * - 0x14
+     - ``LANES``
+     - RO
+     - [15:0] pattern of lane ``k`` on [4k+3:4k] (0 for none); [23:16] FFE
+       level of lane ``k`` on [2k+17:2k+16]; [27:24] lanes in use
+   * - 0x18
+     - ``IRQ_STATUS``
+     - W1C
+     - [0] ``LINK_DOWN``; [1] ``RATE_STEP``, a lower rate was taken; [2]
+       ``LINK_UP``, training passed; [3] ``VIDEO_DROP``, a pixel was dropped;
+       [4] ``ISLAND_ERROR``, a malformed packet was received
+   * - 0x1C
+     - ``IRQ_ENABLE``
+     - RW
+     - the bits of ``IRQ_STATUS``, default 0
+   * - 0x20
+     - ``VIDEO_COUNT``
+     - RO, write clears
+     - [15:0] ``PIXELS_DROPPED``, [31:16] ``LINES_ADJUSTED``; saturating,
+       reset by ``vclk_rst_n``
+   * - 0x24
+     - ``ISLAND_COUNT``
+     - RO, write clears [31:16]
+     - [15:0] ``PACKETS``, packets stored, wrapping; [31:16]
+       ``PACKETS_MALFORMED``, saturating; reset by ``vclk_rst_n``
+
+``RATE``, the clock select and ``phy_rate`` are reset by ``lclk_rst_n`` only.
+
+Controller states, as read in ``STATUS[11:9]``: 0 IDLE, 1 PARK, 2 RATE, 3
+SELECT, 4 TRAIN, 5 RUN, 6 DOWN, 7 RESTART (the sequence after an lclk reset).
+
+Link training and rate fallback
+-------------------------------
+
+Setting ``LINK_EN`` starts training at the current rate (4x12 after an lclk
+reset). In TRAIN every active lane sends its training pattern, initially none
+(gap characters), and every status word from the sink is applied lane by
+lane: a nibble 1 to 8 sets the lane's pattern, 0xE raises its FFE level (at
+level 3 it counts as 0xF), and 0xF on any active lane steps the rate down.
+Training passes on the first status word in which every active lane reads 0.
+The controller then enters RUN and the scheduler starts framing. In RUN any
+nonzero nibble stops the scheduler. A 0xF then steps the rate down, and any
+other request returns to TRAIN at the same rate with the request applied. A
+``TRAIN_TIMEOUT`` without a pass also steps the rate down.
+
+A rate step from rate ``r`` to ``r+1``:
+
+#. The scheduler is stopped. It fills the rest of the open character block
+   with gap characters, sends the block's parity and reports stopped. The
+   video read position is kept, in characters.
+#. ``lclk`` is parked on the source that rate ``r+1`` does not use, so the
+   PHY never relocks the clock that ``lclk`` runs from. If ``lclk`` already
+   runs from it, nothing changes.
+#. ``phy_rate`` is set to ``r+1`` through the aclk to lclk handshake. After the
+   acknowledge the controller waits for ``phy_ready`` low and then high.
+#. The controller selects the source of rate ``r+1``, waits for the switch to
+   report it, and trains at rate ``r+1``. FFE levels and patterns return to
+   0.
+
+Past 3x3 the controller enters DOWN: the lanes are off and
+``IRQ_STATUS.LINK_DOWN`` is set. Clearing and setting ``LINK_EN`` again
+restarts from 4x12 through the same step sequence. A ``TRAIN_TIMEOUT`` in the
+``phy_ready`` wait also steps down. Clearing ``LINK_EN`` stops the scheduler
+as in step 1 and returns to IDLE at the current rate.
+
+After an lclk reset the controller runs RESTART: ``lclk`` is on ``lclk_lo`` and
+``phy_rate`` is 4x12. It waits 64 aclk cycles, then for ``phy_ready`` high,
+then selects ``lclk_hi`` and waits for the switch. A PHY whose rate did not
+change keeps ``phy_ready`` high, so the fixed wait stands in for the falling
+edge here.
+
+The clock switch changes ``lclk`` without a phase shorter than 750 ps and
+completes within 8 ``lclk_lo`` cycles. If the select changed again during a
+switch, ``lclk`` ends on the latest select, still without a short phase.
+
+Characters
+----------
+
+Each lane sends one 18-bit character ``{t[1:0], p[15:0]}`` per ``lclk`` cycle
+(``t`` in bits 17:16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``t``
+     - character
+     - ``p``
+   * - 01
+     - video
+     - video character XOR the lane's scrambler word
+   * - 10
+     - island
+     - island character XOR the lane's scrambler word
+   * - 11
+     - parity
+     - ``{hi codeword parity symbol, lo codeword parity symbol}``
+   * - 00
+     - control
+     - SR 0xE4B1, SRL 0x1B4E, SSB 0x8D72, GAP 0x728D
+
+Framing. A super block is one start character and four character blocks of
+255 characters: 251 data characters (video, island or GAP) and four parity
+characters. Every active lane has the same framing, so a slot (one ``lclk``
+cycle across the active lanes) holds only start characters, only parity
+characters or only data characters. The start character is SR every
+``SR_PERIOD`` super blocks and SSB otherwise. SRL is an SR that also tells the
+sink that the video and island streams restart: the next video character is
+the first of a line header and the next island character the first of a
+packet. SRL is sent at the first super block after training passes following
+a reset or flush, and at the first super block after a flush while running.
+After a rate step the first super block starts with SR and the streams
+continue.
+
+Scrambler. Each lane has a 16-bit register ``s``, set to ``0xFFFF - k`` for
+lane ``k`` by every SR or SRL. For every data character (video, island or
+GAP) the lane uses ``w = s`` and then steps ``s`` sixteen times by
+``s = {s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}``. Start and parity characters do
+not step it. GAP characters are not scrambled.
+
+Reed-Solomon. The high bytes ``p[15:8]`` and the low bytes ``p[7:0]`` of a
+block's 251 data characters, as sent, form two RS(255,251) codewords over
+GF(2^8) with ``p(x) = x^8 + x^4 + x^3 + x^2 + 1`` and
+``g(x) = x^4 + 15x^3 + 54x^2 + 120x + 64``. The first character is the
+highest-order message symbol. The parity is the remainder of
+``m(x) x^4`` modulo ``g(x)``, sent highest order first in the four parity
+characters.
+
+Slot filling. A data slot at ``N`` active lanes carries ``N`` characters, lane
+0 first. It holds characters of one stream only, video or island, followed by
+GAP characters on the remaining lanes when that stream has fewer than ``N``
+characters available; a slot of only GAP characters is sent when nothing is
+available. The stream that fills a slot is chosen in this order:
+
+#. the rest of an island packet already started;
+#. video, if at least ``N`` video characters are available;
+#. a new island packet, if one is complete in the island FIFO;
+#. the video characters available, if any.
+
+So every video and island character leaves within one slot of becoming
+available, and a packet's 18 characters are sent in consecutive slots.
+
+Video stream. A line is a header word and ``ceil(H_ACTIVE * bpp / 256)``
+pixel words of 16 characters. Pixel ``n`` of the line occupies bits
+``n*bpp`` to ``n*bpp + bpp - 1`` of the line's pixel bit stream, and pixel
+character ``j`` is bits ``16j + 15`` to ``16j`` of that stream. The last word
+is padded with zero bits. The header word's characters are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - character
+     - contents
+   * - 0
+     - [12:0] ``H_ACTIVE`` of this line
+   * - 1
+     - valid cycles with ``vid_de`` low since the previous line's last active
+       pixel, saturating at 0xFFFF (0xFFFF for the first line after reset or
+       flush)
+   * - 2
+     - [0] ``vid_hsync`` and [1] ``vid_vsync`` at the first active pixel, [2]
+       frame start (``vid_vsync`` rose during the preceding blanking), [5:4]
+       ``FORMAT``
+   * - 3
+     - line number in the frame, 0 at a frame start, wrapping at 16 bits
+   * - 4 to 15
+     - 0
+
+A line cut short by a full FIFO is completed with zero pixels, and the
+dropped pixels are counted in ``PIXELS_DROPPED``.
+
+Island stream. Each packet is 36 bytes, 18 characters, character ``i`` being
+``{byte 2i+1, byte 2i}``. Bytes 0 to 2 are HB0 to HB2 and byte 3 is their BCH
+parity. Subpacket ``k`` is bytes ``4+8k`` to ``10+8k`` and its BCH parity is
+byte ``11+8k``. Parity is computed bit serially, each byte from bit 0, with
+``r = 0`` and for each bit ``b``: ``f = b ^ r[0]``, ``r = r >> 1``, and if
+``f`` then ``r = r ^ 0x83``. The parity byte is ``r``.
+
+Training patterns. In TRAIN every active lane sends its pattern, 18 bits per
+cycle: none sends GAP characters (``{00, 0x728D}``), LTP1 0x3FFFF, LTP2
+0x00000, LTP3 0x2AAAA, LTP4 0x3FE00, and LTP5 to LTP8 the video character code
+``{01, w ^ C}`` with ``C`` 0x0000, 0xFFFF, 0x5555 and 0xAAAA, where ``w`` is
+the lane's scrambler word, stepped every cycle from the lane's seed, which is
+loaded whenever the pattern changes. While the link is stopped but lanes are
+in use (a rate step, IDLE after training), lanes send GAP characters.

@@ -1,0 +1,283 @@
+Baraboo-FRL plan
+================
+
+Baraboo-FRL is the FRL transmit link layer of one output port of an HDMI 2.1
+switch hub; the hub places two copies. It takes one pixel per ``vclk`` cycle
+and data-island packets from the hub fabric, buffers them in two-clock macros,
+and drives four (or three) PHY lanes with scrambled, Reed-Solomon protected,
+16b18b-encoded characters. A training controller on ``aclk`` trains the link
+from the sink's SCDC status and steps the rate down on failure, switching the
+link clock without a glitch while the video FIFO keeps filling.
+
+We harden it as one flat level, ``frl_tx``, in ASAP7 with
+OpenROAD-flow-scripts and our own hooks. What is seen at the ports and
+registers is specified in the interface note, the unit boundaries in the
+units note, the constraints in the constraints note and the floorplan in the
+floorplan note. This note gives the structure and derives the main sizes and
+margins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - ``vclk``
+     - port, north
+     - 841.75 ps
+     - pixel capture, packer, FIFO write sides, island intake
+   * - ``aclk``
+     - port, north; ``vclk`` divided by 2
+     - 1683.5 ps
+     - registers, SCDC, training controller, switch select
+   * - ``lclk_hi``
+     - port, south
+     - 1.5 ns (1.8 and 2.25 ns at 4x10 and 4x8)
+     - high side of the clock switch
+   * - ``lclk_lo``
+     - port, south
+     - 3.0 ns (6.0 ns at 3x3)
+     - low side of the clock switch
+   * - ``lclk``
+     - switch output; master ``lclk_hi`` in ``full``, ``lclk_lo`` in
+       ``fallback``
+     - as its master
+     - FIFO read sides, scheduler, lanes, PHY outputs
+   * - ``scan_clk``
+     - port, west
+     - 10 ns
+     - every register in ``shift``
+
+The sign-off modes are ``full``, ``fallback`` and ``shift`` on one layout and
+one clock tree. The rates 4x10 and 4x8 are slower than ``full`` and 3x3 is
+slower than ``fallback``, so they need no mode of their own. ``vclk`` and
+``aclk`` are timed as one family. ``lclk_hi``, ``lclk_lo`` and ``lclk`` are
+asynchronous to both.
+
+The clock switch is made of library cells: for each source a two-flop enable
+synchronizer clocked by that source, an ``ICGx1_ASAP7_75t_R``, and an OR of
+the two gated clocks. Each side's synchronizer input is the select gated by
+both flops of the other side, so one enable rises only after the other has
+fallen and stayed low, even when the select changes again mid-switch. Both
+enables are synchronized back to ``aclk`` as the switch status. In test mode a
+test mux puts ``scan_clk`` on both switch inputs and ``test_mode`` drives both
+ICGs' SE pins, so ``lclk`` is ``scan_clk`` without a mux on the switch
+output. The switch flops have no reset; they settle within two source cycles
+once the select is known.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``frl_packer``
+     - vclk
+     - pixel capture, 24/30/36 bpp cut, line header, shift into
+       ``PACK_WIDTH``-bit words
+   * - ``frl_video_fifo``
+     - vclk, lclk
+     - 16 ``fakeregfile_128x64``, Gray word pointers
+   * - ``frl_island_fifo``
+     - vclk, lclk
+     - island intake, 2 ``fakeregfile_64x64``, Gray packet counts, BCH
+       parity on the read side
+   * - ``frl_scheduler``
+     - lclk
+     - framing, per-character typing, per-slot macro reads, character
+       select
+   * - ``frl_lane`` (4)
+     - lclk, gated
+     - scrambler, RS parity, 16b18b encoder, training patterns, PHY output
+       register
+   * - ``frl_link_regs``
+     - lclk
+     - lclk end of the control handshake, ``phy_rate``, ``phy_ffe``,
+       ``phy_lane_en``
+   * - ``frl_training``
+     - aclk
+     - training state machine, link sequencer, switch select
+   * - ``frl_regs``
+     - aclk
+     - AXI4-Lite registers and interrupt
+
+The FIFO word is ``PACK_WIDTH`` bits, planned at 256 and accepted from 128 to
+256. The storage is a ring of 8192 characters in 2048 slices of four
+characters; slice ``q`` lives in macro ``q mod 16`` at address ``q / 16``. At
+256 bits a word is four slices, so the 16 macros form four banks of four
+64-bit slices. A 3840-pixel line at 30 bpp is exactly 450 words plus its
+header word. The read side is independent of ``PACK_WIDTH``, because the
+scheduler addresses characters.
+
+Each slot reads only the slices it needs: one macro at four lanes, because
+the level and read position stay multiples of four characters there, and at
+most two adjacent macros at three lanes. Every character reaches its PHY
+register seven ``lclk`` cycles after the macros sample its read address, so
+the nine-cycle bound of the requirements holds with two cycles to spare.
+
+Island packets take four whole macro words each, so no word holds parts of
+two packets and a read never meets a write to the same word. The two macros
+hold 32 packets, above the 28 required. Only a six-bit Gray packet count
+crosses, one bit per whole packet.
+
+Link capacity
+-------------
+
+A super block per lane is one start character and four blocks of 251 data
+and 4 parity characters, so 1004 of every 1021 characters carry data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - ``lclk``
+     - data characters per second
+     - one block
+   * - 4x12
+     - 666.7 MHz
+     - 2.622 G
+     - 382 ns
+   * - 4x10
+     - 555.6 MHz
+     - 2.185 G
+     - 459 ns
+   * - 4x8
+     - 444.4 MHz
+     - 1.748 G
+     - 574 ns
+   * - 4x6
+     - 333.3 MHz
+     - 1.311 G
+     - 765 ns
+   * - 3x6
+     - 333.3 MHz
+     - 0.983 G
+     - 765 ns
+   * - 3x3
+     - 166.7 MHz
+     - 0.492 G
+     - 1530 ns
+
+4K120 at 30 bpp (4400 by 2250 total, 1188 MHz pixel rate) needs 2.23 G
+characters per second during active video and 1.95 G over an active line with
+its blanking (7216 characters every 3.70 us), so 4x12 carries it with 15%
+headroom during active video and the FIFO drains in every horizontal blanking.
+4K30 needs 0.557 G during active video and 0.487 G per line, which 3x6
+carries.
+
+FIFO depth and fallback outage
+------------------------------
+
+The video FIFO holds 8192 characters (131,072 bits). At 4K30 and 30 bpp (one
+pixel every fourth ``vclk`` cycle, 8.91 Gbps) it fills in 14.7 us; at 4K120
+in 3.7 us. A fallback loses no pixel as long as the outage, from the stop at
+the first step to the first video character at the final rate, is shorter
+than the fill time at the current video rate. From 4x12 to 3x6 there are four
+steps. Only the first stop has an open block (at most 382 ns); each step then
+costs the control handshake (about 20 ns), the PHY relock, the switch (at most
+8 ``lclk_lo`` cycles, 24 ns) and the sink's training exchange. At 4K30 that
+leaves about 3.5 us for each step's relock and training. The bench's PHY
+model relocks in 500 ns.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget
+     - left inside, after uncertainty
+   * - video and island inputs, ``isl_ready``
+     - ``vclk``
+     - 380 ps from the mean register clock arrival
+     - 436 ps
+   * - AXI4-Lite, SCDC, ``irq``
+     - ``aclk``
+     - 670 ps from the mean register clock arrival
+     - 963 ps
+   * - PHY outputs, ``full``
+     - ``lclk``
+     - half the period, 750 ps, from the ``lclk_hi`` pin
+     - 705 ps, of which up to 400 ps is insertion
+   * - PHY outputs, ``fallback``
+     - ``lclk``
+     - 1500 ps from the ``lclk_lo`` pin
+     - 1410 ps
+
+The fabric's registers hang on the same balanced ``vclk`` and ``aclk`` trees,
+so fabric budgets count from the mean clock arrival at our registers and
+insertion does not enter them. The PHY captures with its own clock at the die
+edge, so PHY outputs count from the clock pin and carry the insertion through
+the switch. That leaves about 250 ps of margin at 12 Gbps.
+
+We chose the drivers and loads at the ports, since the limits leave them to
+the specification. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and clock inputs
+by ``BUFx8_ASAP7_75t_R``. Outputs to the fabric (``isl_ready``, ``s_axi_*``,
+``irq``, ``scan_out``) carry 4 fF, because the fabric's registers are
+adjacent, and PHY outputs carry 8 fF for the route to the PHY at the die edge.
+
+Clock tree budgets
+------------------
+
+Skew is at most 80 ps in every domain and mode. Insertion is at most 350 ps
+for ``vclk``, ``aclk`` and ``scan_clk``, and 400 ps for ``lclk``, which
+passes the test mux, the ICG and the OR of the switch (about 50 ps at SS)
+before its tree. One ``lclk`` tree reaches the four lanes, the 18 macro read
+clocks and the scheduler in both modes; the switch sits at the middle of the
+south edge so the tree starts at the centre of its loads. Macro clock pins are
+balanced with the register tree.
+
+Area and outline
+----------------
+
+The outline is 1.6:1 wide, sized by 53% starting utilization (standard cells
+and macros over the core area). The macros take 4,962 um2 (16 of 8.36 by 33.6
+um and 2 of 8.36 by 28.0 um). The first synthesis sets the cell area and with
+it the core; the figures of each run are in the run records. The macro row
+alone needs about 170 um of width, which a 53% outline provides down to about
+31,000 cells.
+
+Resets
+------
+
+Each domain has an asynchronous active-low reset, released through a reset
+synchronizer. Every other flip-flop has a synchronous reset, because ASAP7's
+scan flip-flops have none. A vclk or lclk reset flushes both FIFOs on both
+sides and returns the packer's and the scheduler's line state to a line
+start, so each FIFO side's reset synchronizer also takes the other domain's
+reset pin. The rate, the clock select and ``phy_rate`` are reset only by
+``lclk_rst_n``. An lclk reset parks ``lclk`` on ``lclk_lo`` first; the lclk
+domain is released, with ``phy_rate`` at 4x12, only when the switch reports
+``lclk`` there, so the PHY never relocks the clock that ``lclk`` runs from.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps whose M9
+shapes are the supply pins; M6 joins M8 through via stacks that land on M7
+between the tracks kept for the hub. The static drop limit is 2.5% of the
+supply on each rail, counting 3 mW for each 128x64 macro and 1.5 mW for each
+64x64 macro. Clock gates stop the packer's word register between words and
+each lane that is off.
+
+Risks
+-----
+
+* The packer's shifter and its 256-bit macro writes at 1188 MHz under thinned
+  M7. The shifter is pipelined and each slice's write register sits above its
+  macro group.
+* One ``lclk`` tree for four lanes, 18 macro read clocks and the scheduler in
+  both modes, within 400 ps through the switch.
+* The macros' 50 ps hold requirement at every corner, which costs buffers on
+  every macro input.
+* Typical-only macro views, derated by 10%: every figure that depends on
+  macro timing or power is an estimate.

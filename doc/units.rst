@@ -1,0 +1,186 @@
+Baraboo-FRL units
+=================
+
+This note fixes the boundaries between the units of ``frl_tx``, so that each
+can be built and tested on its own. Port behaviour seen outside the block is
+in the interface note.
+
+Conventions
+-----------
+
+* One module per file in ``rtl/``, file named after the module.
+* Each domain's logic uses a synchronized active-low reset ``rst_n`` (or a
+  named variant) from ``frl_reset_sync``, applied synchronously:
+  ``always @(posedge clk) if (!rst_n) ... else ...``. Only
+  ``frl_reset_sync`` has asynchronous reset flip-flops. The clock switch
+  flops have no reset.
+* Crossings use ``frl_sync`` (two flops, no reset) on single bits or Gray
+  buses, and a request/acknowledge toggle handshake for held words.
+* Clocks inside the block: ``vclk_int``, ``aclk_int``, ``lclk`` (switch
+  output). ``vclk_int`` and ``aclk_int`` come from ``frl_clock_mux``, which
+  selects ``scan_clk`` when ``test_mode`` is 1. The switch has its own test
+  muxes on both inputs.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - clock
+     - asserted by
+     - resets
+   * - ``v_rst_n``
+     - vclk
+     - ``vclk_rst_n``
+     - vclk counters, island intake mid-packet flag
+   * - ``vf_rst_n``
+     - vclk
+     - ``vclk_rst_n`` or ``lclk_rst_n``
+     - packer line state, video FIFO write side, island intake and write
+       side
+   * - ``a_rst_n``
+     - aclk
+     - ``aclk_rst_n``
+     - ``frl_regs``, training state machine, patterns, FFE requests
+   * - ``al_rst_n``
+     - aclk
+     - ``lclk_rst_n``
+     - link sequencer in ``frl_training``: rate, clock select, RESTART
+   * - ``l_rst_n``
+     - lclk
+     - ``lclk_rst_n``; release also waits for ``on_lo_l`` (lclk on
+       ``lclk_lo``)
+     - framing, lanes, ``frl_link_regs``
+   * - ``lf_rst_n``
+     - lclk
+     - ``lclk_rst_n`` or ``vclk_rst_n``, same release condition
+     - scheduler read position and island read state, FIFO read sides
+
+``phy_rate`` in ``frl_link_regs`` is loaded with 0 (4x12) in a cycle with
+``l_rst_n`` low and ``on_lo_l`` high, and holds otherwise while in reset.
+
+Units and ports
+---------------
+
+``frl_reset_sync`` (clk, arst_n, hold, test_mode → rst_n). Two asynchronous
+clear flip-flops. The first stage's D is ``~hold | rst_n``, so a held release
+waits but a released reset never re-asserts through ``hold``. In test mode the
+output is forced to 1.
+
+``frl_sync #(WIDTH)`` (clk, d → q). Two plain flip-flops per bit.
+
+``frl_clock_gate`` (clk, enable, test_mode → gclk). ``ICGx1_ASAP7_75t_R``
+with ``SE = test_mode``.
+
+``frl_clock_mux`` (clk, scan_clk, test_mode → clk_out). A library AO22 cell
+with an inverter for the select; ``test_mode`` is static.
+
+``frl_clock_switch`` (clk_hi, clk_lo, scan_clk, test_mode, sel_hi → clk,
+on_hi, on_lo). ``on_hi`` and ``on_lo`` are the sides' enable flops, in their
+own source domains.
+
+``frl_sram_128x64`` and ``frl_sram_64x64`` wrap ``fakeregfile_128x64`` and
+``fakeregfile_64x64`` with the LEF's pins: ``wclk``, ``wen_in``,
+``waddr_in``, ``wdata_in``, ``wmask_in`` (1 writes the bit), ``rclk``,
+``ren_in``, ``raddr_in``, ``rdata_out``. The read is synchronous:
+``rdata_out`` shows the word at ``raddr_in`` 218 ps after a rising ``rclk``
+with ``ren_in`` high and holds while ``ren_in`` is low. The project's own
+models (``rtl/models``) give unknown read data when a read and a write to the
+same word fall within 250 ps of each other.
+
+``frl_packer`` (vclk). Inputs: ``vid_*``, ``cfg_h_active[12:0]``,
+``cfg_fmt[1:0]`` (aclk registers, synchronous), ``wr_space`` from the FIFO,
+``count_clear``. Outputs: ``wr_valid``, ``wr_data[PACK_WIDTH-1:0]`` (one
+word per cycle at most), ``pixels_dropped[15:0]``, ``lines_adjusted[15:0]``,
+``drop_event`` (held for two vclk cycles). Word register clock gated between
+words.
+
+``frl_video_fifo #(PACK_WIDTH)`` (vclk, lclk). Storage is a ring of 8192
+characters in 2048 slices of four characters. Slice ``q`` is in macro
+``q mod 16`` at address ``q / 16``; word ``w`` is slices ``w*S`` to
+``w*S + S - 1``, ``S = PACK_WIDTH / 64``. Write side: ``wr_valid``,
+``wr_data``, ``wr_space`` (room for one more word, counting words in
+flight). Read side: ``rd_en[15:0]``, ``rd_addr[111:0]`` (seven bits per
+macro), ``rd_slice[1023:0]`` (the slice registers, loaded in the cycle after
+the read), ``rd_words[10:0]`` (words fully sent, binary, from the
+scheduler), ``wr_words[10:0]`` (words written, binary, synchronized to
+lclk). Pointers cross in Gray code through ``frl_sync``.
+
+``frl_island_fifo`` (vclk, lclk). Intake on ``isl_*``; two macros; packet
+``p mod 32`` in words ``4(p mod 32)`` to ``4(p mod 32) + 3`` (macro
+``(p mod 32) / 16``). A six-bit Gray packet count crosses each way. Read side
+output buffer: ``pkt_valid``, ``pkt_data[287:0]`` (18 characters with BCH
+parity, character ``i`` on bits ``16i+15:16i``), ``pkt_take`` (the scheduler
+takes the packet in this cycle; the next one may appear from the following
+cycle). Outputs to the registers: ``packets[15:0]``, ``malformed[15:0]``,
+``error_event`` (two vclk cycles); input ``count_clear``.
+
+``frl_scheduler`` (lclk). Inputs: ``run``, ``lanes4`` (1 for four lanes),
+``sr_period[7:0]``, ``wr_words``, ``rd_slice``, ``pkt_valid``,
+``pkt_data``. Outputs: ``rd_en``, ``rd_addr``, ``rd_words``, ``pkt_take``,
+``stopped``, and for each lane ``lane_char[15:0]`` and ``lane_kind[2:0]``,
+registered at the end of pipeline cycle 2. Kinds: 0 IDLE, 1 SR, 2 SRL, 3
+SSB, 4 VIDEO, 5 ISLAND, 6 GAP, 7 PARITY. The read position and level count
+characters. A flush (``lf_rst_n``) resets the read position and island state
+and makes the next start character SRL; it does not reset framing.
+
+``frl_lane #(LANE)`` (lclk, gated). Inputs: ``lane_char``, ``lane_kind``,
+``pattern[3:0]``. Output: ``phy_char[17:0]``, registered (pipeline cycle 7).
+Cycles 3 to 7: input register, scramble, RS, encode, output register. Kind
+IDLE sends the lane's training pattern (GAP for pattern 0).
+
+``frl_link_regs`` (lclk). The lclk end of the control handshake. Loads, on
+each request toggle from ``frl_training``, the word ``{run, lanes4,
+lane_en[3:0], pattern[15:0], ffe[7:0], phy_rate[2:0], sr_period[7:0]}`` and
+returns the acknowledge toggle. Drives ``phy_rate``, ``phy_ffe``,
+``phy_lane_en`` and the lane enables (clock gates), and returns
+``stopped`` from the scheduler.
+
+``frl_training`` (aclk). SCDC intake, training state machine and link
+sequencer, the request/acknowledge source, ``sel_hi`` for the switch,
+``phy_ready``, ``on_hi`` and ``on_lo`` synchronizers, status to the
+registers.
+
+``frl_regs`` (aclk). AXI4-Lite slave, the register table of the interface
+note, ``irq``. Reads the vclk counters directly (``aclk`` is ``vclk``
+divided by 2 and timed with it).
+
+``frl_tx``. The top: ports, clock muxes, switch, reset synchronizers, units.
+Scan ports are declared; ``scan_out`` is tied to 0 until chains are
+stitched.
+
+Pipeline from FIFO read to PHY port
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - register at the end of the cycle
+   * - 0
+     - scheduler
+     - slot decision; macros sample ``rd_en`` and ``rd_addr``
+   * - 1
+     - video FIFO
+     - slice registers (macro clock to data 218 ps)
+   * - 2
+     - scheduler
+     - character select into ``lane_char`` and ``lane_kind``
+   * - 3
+     - lane
+     - input register
+   * - 4
+     - lane
+     - scrambled character
+   * - 5
+     - lane
+     - RS parity update and parity insertion
+   * - 6
+     - lane
+     - 18-bit character
+   * - 7
+     - lane
+     - ``phy_laneN``
