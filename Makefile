@@ -8,7 +8,7 @@ all: place
 
 # REFERENCE MODEL CASES
 cases:
-	python3 model/gen_cases.py --out tests/cases
+	python3 model/gen_cases.py --output tests/cases
 
 model-selftest:
 	python3 model/frl_model.py --self-test

@@ -111,7 +111,9 @@ with ``vid_valid`` low are ignored.
 
 Each line in the FIFO has exactly ``H_ACTIVE`` pixels. A DE run that is
 shorter is padded with zero pixels, and one that is longer is cut; each such
-line increments ``LINES_ADJUSTED``. ``H_ACTIVE`` and ``FORMAT`` are sampled at
+line increments ``LINES_ADJUSTED``. Pixels cut from a long run are not counted
+in ``PIXELS_DROPPED``, which counts only pixels lost to a full FIFO or a
+flush. ``H_ACTIVE`` and ``FORMAT`` are sampled at
 the first active pixel of each line.
 
 Island packets (north, ``vclk``)
@@ -378,7 +380,8 @@ table says otherwise. Unlisted bits read 0.
      - ``ISLAND_COUNT``
      - RO, write clears [31:16]
      - [15:0] ``PACKETS``, packets stored, wrapping; [31:16]
-       ``PACKETS_MALFORMED``, saturating; reset by ``vclk_rst_n``
+       ``PACKETS_MALFORMED``, saturating; reset by ``vclk_rst_n``. Malformed
+       packets are stored and count in both
 
 ``RATE``, the clock select and ``phy_rate`` are reset by ``lclk_rst_n`` only.
 
@@ -492,8 +495,12 @@ available. The stream that fills a slot is chosen in this order:
 #. a new island packet, if one is complete in the island FIFO;
 #. the video characters available, if any.
 
-So every video and island character leaves within one slot of becoming
-available, and a packet's 18 characters are sent in consecutive slots.
+So the last characters of a line or of a lone packet never wait for more
+data: with nothing else pending they leave in the next slot. A packet's 18
+characters are sent in consecutive data slots; start and parity slots may
+fall between them. A complete packet waits while at least ``N`` video
+characters are available, which the link's headroom over the video rate
+bounds to the rest of the active line.
 
 Video stream. A line is a header word and ``ceil(H_ACTIVE * bpp / 256)``
 pixel words of 16 characters. Pixel ``n`` of the line occupies bits
@@ -514,10 +521,12 @@ is padded with zero bits. The header word's characters are:
        flush)
    * - 2
      - [0] ``vid_hsync`` and [1] ``vid_vsync`` at the first active pixel, [2]
-       frame start (``vid_vsync`` rose during the preceding blanking), [5:4]
-       ``FORMAT``
+       frame start (``vid_vsync`` rose during the preceding blanking, taking
+       it as 0 before the first valid cycle after reset), [5:4] the format
+       used (``FORMAT`` 3 shows as 2)
    * - 3
-     - line number in the frame, 0 at a frame start, wrapping at 16 bits
+     - line number in the frame, 0 at a frame start, wrapping at 16 bits;
+       lines before the first frame start after reset count from 0
    * - 4 to 15
      - 0
 
@@ -535,6 +544,9 @@ Training patterns. In TRAIN every active lane sends its pattern, 18 bits per
 cycle: none sends GAP characters (``{00, 0x728D}``), LTP1 0x3FFFF, LTP2
 0x00000, LTP3 0x2AAAA, LTP4 0x3FE00, and LTP5 to LTP8 the video character code
 ``{01, w ^ C}`` with ``C`` 0x0000, 0xFFFF, 0x5555 and 0xAAAA, where ``w`` is
-the lane's scrambler word, stepped every cycle from the lane's seed, which is
-loaded whenever the pattern changes. While the link is stopped but lanes are
-in use (a rate step, IDLE after training), lanes send GAP characters.
+the lane's scrambler word, stepped sixteen times every cycle from the lane's
+seed, which is loaded whenever the pattern changes. Patterns and FFE levels
+stay as set when training passes; a rate step or a restart sets them to 0. While the link is stopped but lanes are
+in use (during a rate step), lanes send GAP characters. Lanes are in use
+from TRAIN until the controller returns to IDLE or enters DOWN; in IDLE,
+RESTART and DOWN ``phy_lane_en`` is 0.
