@@ -27,7 +27,8 @@ Resets
 * Each reset may be pulsed alone afterwards; the interface note gives the
   effect of each.
 * After ``lclk_rst_n`` the block parks ``lclk`` on ``lclk_lo`` before it sets
-  ``phy_rate`` to 4x12, so ``lclk_lo`` must be running at that time.
+  ``phy_rate`` to 4x12, so ``lclk_lo`` must be running and stable at that
+  time. Do not assert ``lclk_rst_n`` while the PHY relocks ``lclk_lo``.
 
 PHY
 ---

@@ -405,8 +405,9 @@ other request returns to TRAIN at the same rate with the request applied. A
 A rate step from rate ``r`` to ``r+1``:
 
 #. The scheduler is stopped. It fills the rest of the open character block
-   with gap characters, sends the block's parity and reports stopped. The
-   video read position is kept, in characters.
+   with gap characters, sends the block's parity and reports stopped once the
+   last parity character has left the PHY output registers. The video read
+   position is kept, in characters.
 #. ``lclk`` is parked on the source that rate ``r+1`` does not use, so the
    PHY never relocks the clock that ``lclk`` runs from. If ``lclk`` already
    runs from it, nothing changes.
@@ -418,15 +419,27 @@ A rate step from rate ``r`` to ``r+1``:
 
 Past 3x3 the controller enters DOWN: the lanes are off and
 ``IRQ_STATUS.LINK_DOWN`` is set. Clearing and setting ``LINK_EN`` again
-restarts from 4x12 through the same step sequence. A ``TRAIN_TIMEOUT`` in the
-``phy_ready`` wait also steps down. Clearing ``LINK_EN`` stops the scheduler
-as in step 1 and returns to IDLE at the current rate.
+restarts from 4x12 through the same step sequence. Clearing ``LINK_EN`` stops
+the scheduler as in step 1 and returns to IDLE at the current rate; a step
+already past step 1 is finished first.
+
+The time-out counter restarts at every entry to TRAIN and to each wait for
+``phy_ready``. A time-out in TRAIN steps the rate down. A time-out while
+waiting for ``phy_ready`` (in a step or in RESTART) means the PHY did not
+relock; the controller then enters DOWN rather than step again, because a
+further step could park ``lclk`` on the clock that is still relocking. So
+every step starts with ``phy_ready`` high and the previous relock finished.
+An aclk reset during a step lets the sequencer, which only ``lclk_rst_n``
+resets, finish the step; the controller then idles at the new rate.
 
 After an lclk reset the controller runs RESTART: ``lclk`` is on ``lclk_lo`` and
 ``phy_rate`` is 4x12. It waits 64 aclk cycles, then for ``phy_ready`` high,
 then selects ``lclk_hi`` and waits for the switch. A PHY whose rate did not
 change keeps ``phy_ready`` high, so the fixed wait stands in for the falling
-edge here.
+edge here. ``lclk_rst_n`` must not be asserted while the PHY relocks
+``lclk_lo`` (``phy_ready`` low after a change to a low rate), because the
+reset moves ``lclk`` to ``lclk_lo`` at once and nothing inside the block can
+wait for the relock.
 
 The clock switch changes ``lclk`` without a phase shorter than 750 ps and
 completes within 8 ``lclk_lo`` cycles. If the select changed again during a

@@ -116,9 +116,11 @@ characters; slice ``q`` lives in macro ``q mod 16`` at address ``q / 16``. At
 header word. The read side is independent of ``PACK_WIDTH``, because the
 scheduler addresses characters.
 
-Each slot reads only the slices it needs: one macro at four lanes, because
-the level and read position stay multiples of four characters there, and at
-most two adjacent macros at three lanes. Every character reaches its PHY
+Each slot reads only the slices it needs: at most two adjacent macros, each
+with its own address. At four lanes after a flush the read position stays a
+multiple of four characters, so a slot reads one macro; after a period at
+three lanes without a flush (a restart from DOWN, say) a four-lane slot can
+straddle two slices. Every character reaches its PHY
 register seven ``lclk`` cycles after the macros sample its read address, so
 the nine-cycle bound of the requirements holds with two cycles to spare.
 
