@@ -1,0 +1,9 @@
+// Zero-delay stand-in for the library inverter, for unit simulation only.
+module INVx1_ASAP7_75t_R (
+    input  A,
+    output Y
+);
+
+    assign Y = ~A;
+
+endmodule

@@ -1,0 +1,10 @@
+// Zero-delay stand-in for the library two-input OR, for unit simulation only.
+module OR2x2_ASAP7_75t_R (
+    input  A,
+    input  B,
+    output Y
+);
+
+    assign Y = A | B;
+
+endmodule
