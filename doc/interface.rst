@@ -420,8 +420,11 @@ A rate step from rate ``r`` to ``r+1``:
 Past 3x3 the controller enters DOWN: the lanes are off and
 ``IRQ_STATUS.LINK_DOWN`` is set. Clearing and setting ``LINK_EN`` again
 restarts from 4x12 through the same step sequence. Clearing ``LINK_EN`` stops
-the scheduler as in step 1 and returns to IDLE at the current rate; a step
-already past step 1 is finished first.
+the scheduler as in step 1 and returns to IDLE at the current rate; the lanes
+turn off once the scheduler has stopped. Clearing ``LINK_EN`` or an aclk reset
+during a step returns the controller to IDLE as well. The rate, the select and
+a relock in progress are kept, and the next ``LINK_EN`` resumes at the select
+step, which waits for ``phy_ready`` before it selects the rate's source.
 
 The time-out counter restarts at every entry to TRAIN and to each wait for
 ``phy_ready``. A time-out in TRAIN steps the rate down. A time-out while
@@ -429,8 +432,6 @@ waiting for ``phy_ready`` (in a step or in RESTART) means the PHY did not
 relock; the controller then enters DOWN rather than step again, because a
 further step could park ``lclk`` on the clock that is still relocking. So
 every step starts with ``phy_ready`` high and the previous relock finished.
-An aclk reset during a step lets the sequencer, which only ``lclk_rst_n``
-resets, finish the step; the controller then idles at the new rate.
 
 After an lclk reset the controller runs RESTART: ``lclk`` is on ``lclk_lo`` and
 ``phy_rate`` is 4x12. It waits 64 aclk cycles, then for ``phy_ready`` high,
