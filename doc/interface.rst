@@ -172,10 +172,11 @@ AXI4-Lite (west, ``aclk``)
 ``s_axi_rready``. There are no protection inputs.
 
 * One write and one read are handled at a time. ``s_axi_awready`` and
-  ``s_axi_wready`` are high together while no write response is pending, so
-  the address and data beats are accepted in the same cycle, the first in
-  which both valids are high. The register is written in that cycle's edge,
-  and ``s_axi_bvalid`` rises in the next cycle.
+  ``s_axi_wready`` are high together while no write is in progress. An
+  address or data beat that arrives alone is accepted and held, and its ready
+  stays low until the other beat arrives. The register is written at the edge
+  that completes the pair, and ``s_axi_bvalid`` rises in the next cycle; no
+  further beat is accepted until the response is taken.
 * ``s_axi_arready`` is high while no read response is pending. ``s_axi_rdata``
   is registered and ``s_axi_rvalid`` rises in the cycle after the address is
   accepted.
