@@ -55,7 +55,7 @@ Resets
      - framing, lanes, ``frl_link_regs``
    * - ``lf_rst_n``
      - lclk
-     - ``lclk_rst_n`` or ``vclk_rst_n``, same release condition
+     - ``lclk_rst_n`` or ``vclk_rst_n``; release also waits for ``l_rst_n``
      - scheduler read position and island read state, FIFO read sides
 
 ``phy_rate`` in ``frl_link_regs`` is loaded with 0 (4x12) in a cycle with
@@ -87,7 +87,7 @@ own source domains.
 ``ren_in``, ``raddr_in``, ``rdata_out``. The read is synchronous:
 ``rdata_out`` shows the word at ``raddr_in`` 218 ps after a rising ``rclk``
 with ``ren_in`` high and holds while ``ren_in`` is low. The project's own
-models (``rtl/models``) give unknown read data when a read and a write to the
+models (``models/``) give unknown read data when a read and a write to the
 same word fall within 250 ps of each other.
 
 ``frl_packer`` (vclk). Inputs: ``vid_*``, ``cfg_h_active[12:0]``,

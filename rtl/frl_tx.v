@@ -107,7 +107,6 @@ module frl_tx #(
     wire l_rst_n;
     wire lf_rst_n;
     wire on_lo_l;
-    wire link_arst_n;
     wire fifo_arst_n;
 
     assign fifo_arst_n = vclk_rst_n & lclk_rst_n;
@@ -159,10 +158,12 @@ module frl_tx #(
         .rst_n    (l_rst_n)
     );
 
+    // After a vclk reset alone the read side leaves reset on whatever source lclk runs from,
+    // and after an lclk reset it follows the link's own release.
     frl_reset_sync u_lclk_fifo_reset (
         .clk      (lclk),
         .arst_n   (fifo_arst_n),
-        .hold     (~on_lo_l),
+        .hold     (~l_rst_n),
         .test_mode(test_mode),
         .rst_n    (lf_rst_n)
     );
