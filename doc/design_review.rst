@@ -151,3 +151,13 @@ the column says so.
      - A mid-packet flag that the flush does not clear; beats through the
        next ``isl_last`` are discarded.
      - bench ``reset_l`` with a half-sent packet: not run yet
+   * - R19
+     - medium
+     - The first synthesis gave 19,779 cells at ``PACK_WIDTH`` 256, the
+       widest accepted, so the 53% outline is 159 by 98 um of core. The
+       planned row of 18 macros needs about 170 um and does not fit.
+     - The row keeps the 16 video macros across the core's width in facing
+       pairs with 3.2 um pin channels, and the island pair stands just north
+       of the row's east end, under the island pins. Signals cross the row in
+       the channels and over the macros on M5 to M7.
+     - floorplan of the first placement run; CI floorplan check

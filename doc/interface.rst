@@ -104,16 +104,17 @@ Video (north, ``vclk``)
      - sync levels, qualified by ``vid_valid``
 
 A cycle with ``vid_valid`` high and ``vid_de`` high is an active pixel. A line
-starts with the first active pixel after a valid cycle with ``vid_de`` low (or
-after reset). The packer takes the top ``bpp/3`` bits of each component, so a
+starts with the first active pixel after a valid cycle with ``vid_de`` low.
+After a vclk reset or a flush the packer waits for such a cycle, and active
+pixels before it are dropped and counted in ``PIXELS_DROPPED``. The packer takes the top ``bpp/3`` bits of each component, so a
 pixel ``P`` has 24, 30 or 36 bits, ``P = {c2_top, c1_top, c0_top}``. Cycles
 with ``vid_valid`` low are ignored.
 
 Each line in the FIFO has exactly ``H_ACTIVE`` pixels. A DE run that is
 shorter is padded with zero pixels, and one that is longer is cut; each such
 line increments ``LINES_ADJUSTED``. Pixels cut from a long run are not counted
-in ``PIXELS_DROPPED``, which counts only pixels lost to a full FIFO or a
-flush. ``H_ACTIVE`` and ``FORMAT`` are sampled at
+in ``PIXELS_DROPPED``, which counts only pixels lost to a full FIFO, a flush
+or the wait for a line start after a reset. ``H_ACTIVE`` and ``FORMAT`` are sampled at
 the first active pixel of each line.
 
 Island packets (north, ``vclk``)

@@ -149,11 +149,11 @@ module frl_packer #(
     wire outside = active & ~line_start & ~line_open & ~run_cut;
     wire vsync_rise = blank & capture_vsync & ~vsync_previous;
 
-    // Only a vclk reset lets a line start in mid-run; after a flush the next
-    // line starts behind a valid cycle with DE low.
+    // After a reset or a flush the next line starts behind a valid cycle with
+    // DE low, so a run cut by the reset never becomes a line.
     always @(posedge clk) begin
         if (!rst_n) begin
-            blank_seen <= 1'b1;
+            blank_seen <= 1'b0;
         end else if (capture_valid) begin
             blank_seen <= ~capture_de;
         end

@@ -101,7 +101,7 @@ module packer_tb;
     integer outside_drops = 0;
     integer phase_first_line = 0;
 
-    reg                   ref_blank_seen = 1'b1;
+    reg                   ref_blank_seen = 1'b0;
     reg                   ref_in_line = 1'b0;
     reg                   ref_cutting = 1'b0;
     reg                   ref_armed = 1'b0;
@@ -224,7 +224,7 @@ module packer_tb;
         blank = view_valid & ~view_de;
         if (!rst_n) begin
             clear_line_state;
-            ref_blank_seen = 1'b1;
+            ref_blank_seen = 1'b0;
             outside_drops = 0;
         end else if (!line_rst_n) begin
             clear_line_state;
