@@ -36,9 +36,21 @@
     "files": ["tb/frl_tx_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fallback",
+      "+test=training",
+      "+test=reset_v",
+      "+test=reset_a",
+      "+test=reset_l",
+      "+test=islands",
+      "+test=overflow",
+      "+test=formats +cases=video24_width16,video30_width37,video36_width100,video_short_run,video_long_run,island_normal,island_short,island_long",
+      "+test=lanes3",
+      "+test=axi"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/frl_model.py",

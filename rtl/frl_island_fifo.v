@@ -356,12 +356,21 @@ module frl_island_fifo (
     reg [255:0] assembly;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire [63:0] capture_data = capture_macro ? read_data_high : read_data_low;
+
+    // One register per beat: Yosys read the indexed part-select here as a signed shift.
     always @(posedge rclk) begin
         capture_word  <= word;
         capture_macro <= read_packets[4];
 
-        if (capture_valid)
-            assembly[64*capture_word +: 64] <= capture_macro ? read_data_high : read_data_low;
+        if (capture_valid && capture_word == 2'd0)
+            assembly[63:0] <= capture_data;
+        if (capture_valid && capture_word == 2'd1)
+            assembly[127:64] <= capture_data;
+        if (capture_valid && capture_word == 2'd2)
+            assembly[191:128] <= capture_data;
+        if (capture_valid && capture_word == 2'd3)
+            assembly[255:192] <= capture_data;
     end
 
     // OUTPUT BUFFER
