@@ -52,10 +52,9 @@ clock running. A reset of one domain alone does the following.
      - Packer, island intake and the vclk counters return to their defaults.
        Both FIFOs are flushed on both sides. ``isl_ready`` is low. Pixels
        offered during the reset are ignored. The link keeps its rate and
-       framing: the scheduler fills the open character block with gap
-       characters and restarts the character stream with an SRL start
-       character (see Framing), so the sink resynchronizes to the next line
-       header. Registers keep their values.
+       framing: the scheduler sends GAP characters in every data slot until
+       the next super block, which starts with an SRL start character (see
+       Framing), so the sink resynchronizes to the next line header. Registers keep their values.
    * - ``aclk_rst_n``
      - Registers return to their defaults, so ``LINK_EN`` falls. The AXI
        ready outputs and ``irq`` are low. The scheduler fills the open block
@@ -75,8 +74,9 @@ clock running. A reset of one domain alone does the following.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``isl_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
-low. The first transfer can be accepted in the first cycle after the
-synchronized release.
+low. They rise at the latest at the fourth clock edge after the reset input
+rises (two synchronizer stages and the registered ready), and a transfer can
+be accepted in that cycle.
 
 Ports
 -----
@@ -160,7 +160,9 @@ ignored. The fabric sends no BCH parity.
   rest of the interrupted packet never becomes a packet. This is not counted
   as malformed. A vclk reset clears the flag.
 
-The island FIFO holds 32 packets. Packets leave in the order they arrived.
+The island FIFO holds 32 packets in its macros and up to two more in the read
+side's assembly and output registers, so up to 34 packets are accepted while
+the link is stopped. Packets leave in the order they arrived.
 
 AXI4-Lite (west, ``aclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,12 +544,14 @@ is padded with zero bits. The header word's characters are:
        used (``FORMAT`` 3 shows as 2)
    * - 3
      - line number in the frame, 0 at a frame start, wrapping at 16 bits;
-       lines before the first frame start after reset count from 0
+       lines before the first frame start after a reset or flush count
+       from 0
    * - 4 to 15
      - 0
 
-A line cut short by a full FIFO is completed with zero pixels, and the
-dropped pixels are counted in ``PIXELS_DROPPED``.
+A line cut short by a full FIFO is completed with zero words after the last
+word written, so a pixel that straddles the cut keeps the bits already
+written. The dropped pixels are counted in ``PIXELS_DROPPED``.
 
 Island stream. Each packet is 36 bytes, 18 characters, character ``i`` being
 ``{byte 2i+1, byte 2i}``. Bytes 0 to 2 are HB0 to HB2 and byte 3 is their BCH
