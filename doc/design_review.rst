@@ -6,8 +6,9 @@ through it: budgets across boundaries and corners, clock and power plans, and
 the design's own hazards. Each finding below has its failing case, its
 severity, the fix now in the plan, and the test or run that covers it. R1 to
 R14 came from the first review and R15 to R18 from a second reading of the
-plan. The last column names tests that exist; where a test does not exist yet
-the column says so.
+plan. The last column names the tests and runs that exist; where one does not
+exist yet the column says so. Bench runs are named by their ``+test``
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,9 @@ the column says so.
        lanes a lone 18-character packet leaves two characters waiting.
      - Each character is typed. A slot can end a line or packet on some
        lanes and carry GAP on the others.
-     - bench ``lanes3`` and ``islands`` (lone packet): not run yet
+     - bench ``lanes3`` (line ends within 1 us at 3 lanes) and ``islands``
+       (lone packet out in 33 ns at 4x12, bound 200 ns); the one-slot rule is
+       bounded end to end, not checked cycle by cycle
    * - R2
      - high
      - An island write pointer in characters jumps 18 per packet, so a
@@ -33,30 +36,30 @@ the column says so.
        flips three bits at its wrap.
      - Four whole words per packet; only a six-bit Gray packet count
        crosses.
-     - RTL assertion on the crossing count (one bit per cycle); bench
-       ``islands`` past two wraps: not run yet
+     - assertion in the island FIFO (count moves one bit per cycle); bench
+       ``islands`` past two wraps of the packet count
    * - R3
      - high
      - A rate change in mid-block restarted the lanes with SR, so up to 1004
        characters left without parity and a sink checking RS dropped them.
      - A stop fills the open block with GAP, sends its parity, then reports
        stopped.
-     - bench ``fallback``, sink checks RS on every block, stops at the start,
-       middle and end of a block: not run yet
+     - bench ``fallback``: the sink checks RS on every block, with stops at
+       block positions 2, 114, 127 and 250
    * - R4
      - medium
      - The nine-cycle read-to-port bound held only for a word's first slot.
      - Per-slot reads of only the needed slices, a read address per macro,
        position and level in characters; seven cycles for every character.
-     - RTL assertion on the read-to-lane latency; Murphi read pipeline
-       model: not run yet
+     - assertion in the scheduler (fixed read-to-lane latency); Murphi read
+       pipeline model; the bench bounds it only end to end
    * - R5
      - medium
      - Two packets in one macro word let a read meet a write to the same
        word with arbitrary clock phase.
      - Four whole words per packet.
      - own macro models give unknown data on a same-word collision; bench
-       ``islands`` with writes during reads: not run yet
+       ``islands`` with writes during reads
    * - R6
      - medium
      - The 750 ps phase limit equals the source's own phase, so a
@@ -64,71 +67,76 @@ the column says so.
        cost 50 ps of insertion.
      - Switch figure measured with zero-delay cells and 50% duty sources;
        duty distortion held by the pulse-width check; no output test mux.
-     - own switch script over 1,000 switches each way: not written yet
+     - unit switch test on the RTL cell netlist with zero-delay stand-in
+       cells, 1,000 switches each way (minimum phase 750 ps); the run on the
+       synthesized netlist is not written yet
    * - R7
      - medium
      - The platform's two-clock macro models have one clock and OR each
        write into the old word.
      - Own models with the LEF's pins, masked writes and unknown data on a
        same-word collision.
-     - sign-off ``macros`` check and gate-level runs: not run yet
+     - own models; unit test ``regfile_tb`` fails on a model that ORs writes;
+       sign-off ``macros`` check not run yet
    * - R8
      - high
      - An aclk reset alone at 4x10 reset ``phy_rate`` and the select, so the
        PHY relocked ``lclk_hi`` while it clocked the link.
      - Rate, select and ``phy_rate`` reset only with ``lclk_rst_n``; an aclk
        reset stops the scheduler normally.
-     - bench ``reset_a`` at 4x10 mid-line: not run yet
+     - bench ``reset_a`` at 4x10 mid-line: no pixel lost or repeated, rate
+       and clock kept
    * - R9
      - high
      - After an overflow or a one-sided flush every later header was read as
        pixels.
      - A line that meets a full FIFO is completed with pad words; a flush
        resets the line state on both sides.
-     - bench ``overflow``, ``reset_v`` and ``reset_l``: not run yet
+     - bench ``overflow``, ``reset_v`` and ``reset_l``: the next whole line
+       arrives intact
    * - R10
      - high
      - ``phy_ready`` still high from the old lock let the controller select
        the source before the PHY saw the new rate.
      - Wait for ``phy_ready`` low then high after the acknowledge; time-out
        for a PHY that never drops it.
-     - bench PHY model keeping ``phy_ready`` high for the longest allowed
-       time and flagging outputs clocked by a relocking source; Murphi
-       handshake model: not run yet
+     - bench PHY model keeps ``phy_ready`` high for 20 ns after a change; the
+       bench polls ``STATUS`` for a relocking source and checks output edges;
+       Murphi rate change model
    * - R11
      - high
      - Synchronizing only the select let both enables be on together, and a
        select changed mid-switch re-enabled the first side.
      - Cross-gated enables, status back to aclk, select changed only after
        done.
-     - own switch script with select changes mid-switch; Murphi handshake
-       model: not run yet
+     - unit switch test with select changes mid-switch; Murphi rate change
+       model; bench checks that ``STATUS`` never shows both sources
    * - R12
      - medium
      - The switch flops had no usable reset, so an lclk reset stopped
        ``lclk`` and its own synchronizer never released.
      - Switch flops have no reset and settle once the select is known.
-     - four-state Icarus run: not written yet; bench ``reset_l``: not run
-       yet
+     - bench ``reset_l``; the four-state Icarus run is not written yet
    * - R13
      - none
      - ``isl_ready`` seemed to miss its budget if insertion counted.
      - Fabric budgets count from the mean register clock arrival.
-     - sign-off ``sdc`` and ``slack`` on the ``isl_*`` ports: not run yet
+     - ``signoff --early`` sdc check on the placed database; slack on the
+       ``isl_*`` ports not run yet (no routed database)
    * - R14
      - medium
      - With the aclk column inside the macro row, the row fitted only at
        50,000 cells.
      - aclk logic at the west ends of the north and south bands.
-     - first floorplan; CI floorplan check: not run yet
+     - first placement run; CI floorplan check
    * - R15
      - high
      - A step from 4x8 to 4x6 parked ``lclk`` on ``lclk_lo``, which the PHY
        then relocked while it drove ``lclk``.
      - Park on the source that the new rate does not use; at 4x8 to 4x6
        ``lclk`` stays on ``lclk_hi`` until ``phy_ready`` returns.
-     - bench ``fallback`` with the PHY model flagging outputs clocked by a
-       relocking source; Murphi handshake model: not run yet
+     - bench ``fallback`` through 4x8 to 4x6 with the PHY model disturbing
+       the relocking clock; Murphi rate change model
    * - R16
      - high
      - An lclk reset set ``phy_rate`` to 4x12 while ``lclk`` ran from
@@ -136,21 +144,24 @@ the column says so.
        clock.
      - The reset selects ``lclk_lo``; ``phy_rate`` takes 4x12 and the lclk
        domain is released only once the switch reports ``lclk`` there.
-     - bench ``reset_l`` at 4x10: not run yet
+     - bench ``reset_l`` at 4x10: ``RESTART`` on ``lclk_lo`` while
+       ``lclk_rst_n`` is low, training restarts at 4x12
    * - R17
      - high
      - At 4x6 to 3x6 no clock relocks, so a PHY that keeps ``phy_ready``
        high made the controller time out and skip 3x6.
      - The PHY must drop ``phy_ready`` after every ``phy_rate`` change (port
        specification); the bench's PHY model does.
-     - bench ``fallback`` through 3x6: not run yet
+     - bench ``fallback`` through 3x6 with a PHY model that drops
+       ``phy_ready`` on every change
    * - R18
      - high
      - An lclk reset in mid-packet flushed the island FIFO, and the rest of
        the packet was stored as a new packet with valid BCH parity.
      - A mid-packet flag that the flush does not clear; beats through the
        next ``isl_last`` are discarded.
-     - bench ``reset_l`` with a half-sent packet: not run yet
+     - bench ``reset_l`` with half a packet sent before the reset: it is
+       neither stored nor counted malformed
    * - R19
      - medium
      - The first synthesis gave 19,779 cells at ``PACK_WIDTH`` 256, the
@@ -161,3 +172,37 @@ the column says so.
        of the row's east end, under the island pins. Signals cross the row in
        the channels and over the macros on M5 to M7.
      - floorplan of the first placement run; CI floorplan check
+   * - R20
+     - high
+     - Found by the Murphi rate change model: after ``phy_ready`` time-outs
+       at 4x10 and 4x8 the next step parked ``lclk`` on ``lclk_hi`` while the
+       PHY was still relocking it.
+     - A time-out while waiting for ``phy_ready`` ends in DOWN, so every step
+       starts with the previous relock finished.
+     - Murphi rate change model; bench ``training`` (LINK_DOWN at 4x10 after
+       ``phy_ready`` never fell)
+   * - R21
+     - medium
+     - Found by the Murphi rate change model: the scheduler's ``stopped``
+       leaves five lane registers still holding the block's end, so the
+       controller could park ``lclk`` before the last parity left the port.
+     - ``frl_link_regs`` reports stopped seven cycles after the scheduler.
+     - Murphi rate change model; bench ``fallback`` (the sink checks RS of
+       the last block before each stop)
+   * - R22
+     - medium
+     - Found by the Murphi rate change model: an lclk reset while the PHY
+       relocks ``lclk_lo`` moves ``lclk`` onto the relocking clock, and
+       nothing inside the block can wait for it.
+     - Integration rule: ``lclk_rst_n`` is not asserted during an
+       ``lclk_lo`` relock.
+     - none possible inside the block; stated in the integration notes
+   * - R23
+     - medium
+     - Found by the Murphi read pipeline model: after a period at three lanes
+       without a flush (a restart from DOWN) the read position is not a
+       multiple of four, so a four-lane slot straddles two slices.
+     - The scheduler reads up to two adjacent macros in every slot, each with
+       its own address, at four lanes too.
+     - Murphi read pipeline model; scheduler unit test (reads across two
+       macros at four lanes); no bench run yet
