@@ -1,6 +1,92 @@
 Verification
 ============
 
+The top-level testbench, written from the interface specification, is the
+main check of ``frl_tx``. Around it stand a Python reference model, two
+Murphi models of the protocol hazards and unit benches for each unit.
+
+Testbench
+---------
+
+The testbench (``tb/frl_tx_tb.sv``) drives the video, island, AXI4-Lite and
+SCDC ports and models the PHY. A sink decodes every active lane (16b18b, RS
+check of both codewords of every block, descrambling, framing from SR, SRL
+and SSB), merges the lanes per slot and recovers the video and island
+streams. A scoreboard compares every pixel and packet with what was sent.
+The PHY model changes each clock's period with ``phy_rate``, drops
+``phy_ready`` within 20 ns of every change for at least 10 ns, and disturbs
+the relocking clock with short irregular pulses; the bench fails if an output
+moves on an edge of a relocking clock alone or if ``STATUS`` shows a relocking
+source.
+
+Each run is one ``+test`` argument in the design description. The times and
+results below are from ``signoff run signoff/frl_tx.toml --only
+lock,design,bench`` at commit c803c09, which passed all 18 bench items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - result
+   * - ``workload``
+     - 4K120 at 30 bpp (3840 of 4400 pixels a line, one pixel every
+       ``vclk``) at 4x12 with island packets, five lines after training
+     - ``lost_pixels`` 0, ``lane_bubbles`` 0, 50 blocks RS-checked
+   * - ``fallback``
+     - 4K30 timing; mid-line fallback 4x12, 4x10, 4x8, 4x6, 3x6 by sink
+       requests, stops at block positions 114, 2, 250 and 127
+     - no pixel lost
+   * - ``training``
+     - patterns LTP1 to LTP8 checked on the lanes, FFE steps, time-outs,
+       ``phy_ready`` that never falls, DOWN past 3x3 with ``irq``
+     - pass
+   * - ``reset_v``, ``reset_a``, ``reset_l``
+     - each reset alone in mid-traffic and an access in the first cycle after
+       it; ``reset_a`` at 4x10 mid-line, ``reset_l`` at 4x10 with half a
+       packet sent
+     - pass
+   * - ``islands``
+     - back-pressure, short and long packets, a lone packet, two wraps of the
+       packet count, writes during reads
+     - pass; lone packet out in 33 ns
+   * - ``overflow``
+     - FIFO overflow with the link stopped, counters, the next line whole
+     - pass; 3183 pixels dropped and counted
+   * - ``formats``
+     - 24 and 36 bpp, the model's fixed cases, exact lane characters of an
+       idle super block and of LTP5 to LTP8
+     - pass
+   * - ``lanes3``
+     - 3x6 and 3x3 with three lanes, line ends within one microsecond
+     - pass
+   * - ``axi``
+     - defaults, access rules, same-cycle read and write, write-one-to-clear
+       against an event, ``irq``
+     - pass
+
+All eleven runs take 2.75 s together after a 30 s Verilator build. Five
+broken copies of the RTL (relock wait removed, no park, no block fill before
+a stop, a wrong RS coefficient, a wrong scrambler seed) were each caught by
+the bench.
+
+What the bench does not check from the ports: the one-bit crossing count (an
+assertion in the island FIFO does) and the fixed read-to-lane latency (an
+assertion in the scheduler does; the bench bounds it end to end). Counter
+saturation, a ``TRAIN_TIMEOUT`` of 0 and time-outs in RESTART and SELECT are
+not exercised. Gate-level runs wait for a netlist with scan.
+
+Unit benches
+------------
+
+Each unit has a short bench under ``tests/unit``, run by
+``run_video_units.sh`` (wrappers, macro models, packer, video FIFO),
+``run_scheduler_island.sh`` (scheduler, island FIFO) and
+``run_link_units.sh`` (lanes, clock switch, link registers, training
+controller, registers). Each runner fails on a missing tool, a missing pass
+line or a time-out, and each includes broken copies that must fail. They are
+developer tests and are not part of CI.
+
 Reference model
 ---------------
 
