@@ -222,10 +222,11 @@ edge, so PHY outputs count from the clock pin and carry the insertion through
 the switch. That leaves about 250 ps of margin at 12 Gbps.
 
 We chose the drivers and loads at the ports, since the limits leave them to
-the specification. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and clock inputs
-by ``BUFx8_ASAP7_75t_R``. Outputs to the fabric (``isl_ready``, ``s_axi_*``,
-``irq``, ``scan_out``) carry 4 fF, because the fabric's registers are
-adjacent, and PHY outputs carry 8 fF for the route to the PHY at the die edge.
+the specification. Data inputs are driven by ``BUFx2_ASAP7_75t_R``, a hub
+repeater's strength, and clock inputs by ``BUFx4_ASAP7_75t_R``. Outputs to the
+fabric (``isl_ready``, ``s_axi_*``, ``irq``, ``scan_out``) carry 5 fF, because
+the fabric's registers are adjacent, and PHY outputs carry 10 fF for the route
+to the PHY at the die edge. The constraints note lists them by port.
 
 Clock tree budgets
 ------------------
