@@ -49,6 +49,7 @@
       "+test=overflow",
       "+test=formats +cases=video24_width16,video30_width37,video36_width100,video_short_run,video_long_run,island_normal,island_short,island_long",
       "+test=lanes3",
+      "+test=down",
       "+test=axi"
     ]
   },

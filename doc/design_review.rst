@@ -205,4 +205,13 @@ argument.
      - The scheduler reads up to two adjacent macros in every slot, each with
        its own address, at four lanes too.
      - Murphi read pipeline model; scheduler unit test (reads across two
-       macros at four lanes); no bench run yet
+       macros at four lanes); bench ``lanes3`` (a stop at 3x3 leaves the
+       position at 3 mod 4, then a restart at 4x12 loses no pixel)
+   * - R24
+     - high
+     - Found by the bench run ``down``: a 0xF at 3x3 entered DOWN and turned
+       the lanes off in the same control word that stopped the scheduler,
+       so the open block left without parity and the restart lost pixels.
+     - DOWN turns the lanes off only once the scheduler has stopped, as IDLE
+       does.
+     - bench ``down``

@@ -421,8 +421,8 @@ A rate step from rate ``r`` to ``r+1``:
    report it, and trains at rate ``r+1``. FFE levels and patterns return to
    0.
 
-Past 3x3 the controller enters DOWN: the lanes are off and
-``IRQ_STATUS.LINK_DOWN`` is set. Clearing and setting ``LINK_EN`` again
+Past 3x3 the controller enters DOWN and ``IRQ_STATUS.LINK_DOWN`` is set. The
+scheduler stops as in step 1, and the lanes turn off once it has. Clearing and setting ``LINK_EN`` again
 restarts from 4x12 through the same step sequence. Clearing ``LINK_EN`` stops
 the scheduler as in step 1 and returns to IDLE at the current rate; the lanes
 turn off once the scheduler has stopped. Clearing ``LINK_EN`` or an aclk reset
@@ -430,14 +430,16 @@ during a step returns the controller to IDLE as well. The rate, the select and
 a relock in progress are kept, and the next ``LINK_EN`` resumes at the select
 step, which waits for ``phy_ready`` before it selects the rate's source.
 
-The time-out counter restarts at every entry to TRAIN and to each wait for
-``phy_ready``. A time-out in TRAIN steps the rate down. A time-out while
+The time-out counter restarts at every entry to TRAIN, to each wait for
+``phy_ready`` and to RESTART (counting from the entry, the fixed wait
+included). A time-out in TRAIN steps the rate down. A time-out while
 waiting for ``phy_ready`` (in a step or in RESTART) means the PHY did not
 relock; the controller then enters DOWN rather than step again, because a
 further step could park ``lclk`` on the clock that is still relocking. So
 every step starts with ``phy_ready`` high and the previous relock finished.
 
-After an lclk reset the controller runs RESTART: ``lclk`` is on ``lclk_lo`` and
+After an lclk reset the controller runs RESTART, which belongs to the
+sequencer, so an aclk reset during it leaves the controller in RESTART: ``lclk`` is on ``lclk_lo`` and
 ``phy_rate`` is 4x12. It waits 64 aclk cycles, then for ``phy_ready`` high,
 then selects ``lclk_hi`` and waits for the switch. A PHY whose rate did not
 change keeps ``phy_ready`` high, so the fixed wait stands in for the falling
@@ -540,7 +542,7 @@ is padded with zero bits. The header word's characters are:
    * - 2
      - [0] ``vid_hsync`` and [1] ``vid_vsync`` at the first active pixel, [2]
        frame start (``vid_vsync`` rose during the preceding blanking, taking
-       it as 0 before the first valid cycle after reset), [5:4] the format
+       it as 0 before the first valid cycle after a reset or flush), [5:4] the format
        used (``FORMAT`` 3 shows as 2)
    * - 3
      - line number in the frame, 0 at a frame start, wrapping at 16 bits;

@@ -15,13 +15,21 @@ and SSB), merges the lanes per slot and recovers the video and island
 streams. A scoreboard compares every pixel and packet with what was sent.
 The PHY model changes each clock's period with ``phy_rate``, drops
 ``phy_ready`` within 20 ns of every change for at least 10 ns, and disturbs
-the relocking clock with short irregular pulses; the bench fails if an output
-moves on an edge of a relocking clock alone or if ``STATUS`` shows a relocking
-source.
+the relocking clock with short irregular pulses. It can also hold
+``phy_ready`` low for a relock that never ends. The bench fails if an output
+moves on an edge of a relocking clock alone, if ``STATUS`` shows a relocking
+source, or if a lane output moves during an lclk reset to anything but zero.
+The AXI4-Lite master moves the address and data of a channel to other values
+after every handshake, so a register block that samples a beat late writes
+or reads the wrong register.
 
-Each run is one ``+test`` argument in the design description. The times and
-results below are from ``signoff run signoff/frl_tx.toml --only
-lock,design,bench`` at commit c803c09, which passed all 18 bench items.
+Each run is one ``+test`` argument in the design description. The results
+below are from ``signoff run signoff/frl_tx.toml --only
+lock,design,bench,coverage``. In that run 18 of the 19 bench items passed,
+and the ``down`` run failed on the RTL as described below; after the fix all
+19 passed. The twelve runs
+took 5.4 s of simulation together (``rtl_simulation_s``), after the
+Verilator build.
 
 .. list-table::
    :header-rows: 1
@@ -35,46 +43,167 @@ lock,design,bench`` at commit c803c09, which passed all 18 bench items.
      - ``lost_pixels`` 0, ``lane_bubbles`` 0, 50 blocks RS-checked
    * - ``fallback``
      - 4K30 timing; mid-line fallback 4x12, 4x10, 4x8, 4x6, 3x6 by sink
-       requests, stops at block positions 114, 2, 250 and 127
-     - no pixel lost
+       requests, stops aimed at block positions 114, 2, 250 and 127
+     - no pixel lost; stops landed at 114, 1, 250 and 127
    * - ``training``
-     - patterns LTP1 to LTP8 checked on the lanes, FFE steps, time-outs,
-       ``phy_ready`` that never falls, DOWN past 3x3 with ``irq``
-     - pass
+     - patterns LTP1 to LTP8 checked on the lanes, FFE steps, time-outs in
+       TRAIN, ``phy_ready`` that never falls, DOWN past 3x3 with ``irq``; a
+       ``TRAIN_TIMEOUT`` of 0; a time-out in SELECT (``LINK_EN`` cleared in
+       RATE while the PHY never raises ``phy_ready``, then set again with 8
+       units); a time-out in RESTART (32 units) after an lclk reset at 4x10
+     - pass; no time-out within 3 us at 0; DOWN read 132 aclk cycles after
+       the 128-cycle SELECT time-out began and 516 cycles after the
+       512-cycle RESTART time-out began
    * - ``reset_v``, ``reset_a``, ``reset_l``
      - each reset alone in mid-traffic and an access in the first cycle after
-       it; ``reset_a`` at 4x10 mid-line, ``reset_l`` at 4x10 with half a
-       packet sent
+       it; ``reset_a`` at 4x10 mid-line; ``reset_l`` at 4x10 with FFE levels
+       set and half a packet sent, with the lanes checked at zero from the
+       first output edge of the reset, and ``phy_rate``, the PHY's clock and
+       the FFE levels checked at 4x12 after the restart; then an aclk reset
+       alone after the restart (first read shows IDLE) and one during RESTART
+       (first read shows RESTART, which still ends on ``lclk_hi``)
      - pass
    * - ``islands``
      - back-pressure, short and long packets, a lone packet, two wraps of the
        packet count, writes during reads
-     - pass; lone packet out in 33 ns
+     - pass; 34 packets taken while stopped, lone packet out in 34 ns
    * - ``overflow``
-     - FIFO overflow with the link stopped, counters, the next line whole
-     - pass; 3183 pixels dropped and counted
+     - FIFO overflow with the link stopped at 480 pixels and 36 bpp, then
+       with ``LINK_EN`` cleared at 333 pixels and 24 bpp and at 1001 pixels
+       and 30 bpp (lines of 68, 32 and 118 pixel words cut and padded), the
+       next lines whole; ``PIXELS_DROPPED`` saturating while pixels are
+       offered through a long lclk reset
+     - pass; 3183, 1527 and 2730 pixels dropped and counted; 0xFFFF after
+       66,506 pixels offered in the reset
    * - ``formats``
      - 24 and 36 bpp, the model's fixed cases, exact lane characters of an
-       idle super block and of LTP5 to LTP8
+       idle super block and of LTP5 to LTP8; ``H_ACTIVE`` of 0, 1 and 2 at
+       every ``FORMAT`` against DE runs of one, two and three pixels
      - pass
    * - ``lanes3``
-     - 3x6 and 3x3 with three lanes, line ends within one microsecond
-     - pass
+     - 3x6 and 3x3 with three lanes, line ends within one microsecond; then a
+       stop at 3x3 in mid-line by a pattern request, DOWN from TRAIN, and a
+       restart at 4x12 that continues from the kept read position (design
+       review finding R23)
+     - pass; the stop left 255 characters of the open line sent, so the
+       read position was 3 modulo 4
+   * - ``down``
+     - DOWN past 3x3 by a sink request in RUN in mid-line, and again by 0xF
+       in TRAIN while the scheduler still fills the block that a request in
+       RUN left open; each followed by a restart at 4x12 that must deliver
+       every pixel
+     - failed, see below; passes since the fix of review finding R24
    * - ``axi``
      - defaults, access rules, same-cycle read and write, write-one-to-clear
-       against an event, ``irq``
+       against an event, ``irq``; write beats apart in both orders with other
+       payloads after each handshake; responses of mapped and unmapped
+       addresses held by ``bready`` and ``rready`` low with the other kind of
+       address on the bus
      - pass
 
-All eleven runs take 2.75 s together after a 30 s Verilator build. Five
-broken copies of the RTL (relock wait removed, no park, no block fill before
-a stop, a wrong RS coefficient, a wrong scrambler seed) were each caught by
-the bench.
+The ``down`` run found a fault of the RTL, now review finding R24 and fixed
+in the training controller, which turns the lanes off in DOWN only once the
+scheduler has stopped. Before the fix, the stop that the sink expects
+on the way into DOWN fills the open block with GAP characters, sends its
+parity and only then turns the lanes off. What it sees instead:
+
+* At 2343.6 ns, after a 0xF in RUN at 3x3, ``phy_lane_en`` moves from 0111
+  to 0000 right after data position 250 of the open block, so the block's
+  four parity characters are never sent. After ``LINK_EN`` is cleared and
+  set, training passes at 4x12, line 0 arrives with 651 of its 1000 pixels
+  wrong (from pixel 349), and lines 1 and 2 never arrive.
+* At 14030.4 ns, after a pattern request in RUN at 3x3 and a 0xF in TRAIN
+  right after it, the lanes turn off after data position 25 of the block
+  that the scheduler was still filling.
+
+Reading ``frl_training``, a step past 3x3 enters DOWN in the same cycle and
+clears ``lanes_used``, so ``run`` and the lane enables fall in one control
+word, whereas every other step waits in PARK until the scheduler has stopped.
+A scratch copy of the RTL in which DOWN clears ``lanes_used`` only once the
+scheduler has stopped passed all twelve runs. Baraboo-FRL interface, section
+Link training and rate fallback, does not say in so many words that the
+lanes wait for the stop on the way into DOWN. We read its rule that any
+nonzero nibble in RUN stops the scheduler, together with the fix of design
+review finding R3, as requiring it.
+
+Neither the mutation check nor coverage runs while a run fails with no
+mutant on, so both stand as failed in the run above. We ran them on a
+scratch configuration that names the other eleven runs (``signoff run ...
+--only mutants,coverage -j 4``). The mutation check caught 28 of 30 mutants
+(93.3%) in the general draw and 20 of 20 in the control draw, and set aside
+mutant 12 (``test_mode`` stuck at 0 at the ``SE`` pin of a clock gate) by the
+rule for inputs that ``[[inserted]]`` holds at 0. Coverage reached 99.7% of
+lines (1073 of 1076) and 99.0% of branches (577 of 583). The two survivors
+change no port value, by our reading of the RTL; neither is proved.
+
+* Mutant 8 holds the clock gate of lane 3 open. A lane whose enable is low
+  gets pattern code 15 and drives 0 from its own pipeline whether it is
+  clocked or not. When it turns on again it is idle with a new pattern, so
+  its scrambler restarts from the seed and its RS remainder is cleared before
+  any character leaves.
+* Mutant 24 inverts bit 1 of ``line_words`` at the register output, which
+  also feeds the register's hold path, so the bit toggles in every cycle
+  without a line start. The word count is read only by the header write, two
+  cycles after the line start, and line starts are at least two cycles
+  apart, so the header write always sees the true count. The overflow run
+  checks the pad count that this register sets, at three widths.
+
+Broken copies of the RTL show that the new checks fail. Each copy below
+changes one place in a scratch tree, and the run named failed with the
+first error shown. These are scratch runs on Verilator, not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run
+     - first error
+   * - ``TRAIN_TIMEOUT`` of 0 taken as 1 unit
+     - ``training``
+     - still in TRAIN 3 us after entering it: STATUS reads DOWN
+   * - no time-out in SELECT
+     - ``training``
+     - DOWN not reached within 2000 ns
+   * - no time-out in RESTART
+     - ``training``
+     - DOWN not reached within 3000 ns
+   * - ``restarting`` never cleared
+     - ``reset_l``
+     - first read after an aclk reset alone shows RESTART
+   * - ``PIXELS_DROPPED`` wraps
+     - ``overflow``
+     - ``PIXELS_DROPPED`` reads 0x0E74, not 0xFFFF
+   * - ``phy_rate`` not loaded during an lclk reset
+     - ``reset_l``
+     - ``phy_rate`` 1 after the restart, expected 0
+   * - pad words stop one short
+     - ``overflow``
+     - line arrived with none expected
+   * - one slice per slot at four lanes
+     - ``lanes3``
+     - scheduler assertion; with assertions off, line 8 arrives with 872 of
+       1000 pixels wrong
+
+The survivors of the earlier mutation run that these runs now catch are 5
+(address held while the master moves ``s_axi_awaddr``), 13 (lane 0 out of
+the lclk reset), 17 (``restarting`` cleared at once in RESTART), 102
+(``H_ACTIVE`` of 2) and 105 (``s_axi_rresp`` updated while ``rready`` is
+low).
+
+The five broken copies of the bench's first version (relock wait removed, no
+park, no block fill before a stop, a wrong RS coefficient, a wrong scrambler
+seed) were rebuilt against this bench, and each still fails four to nine of
+the ten runs tried (all but ``formats`` and ``down``).
 
 What the bench does not check from the ports: the one-bit crossing count (an
 assertion in the island FIFO does) and the fixed read-to-lane latency (an
-assertion in the scheduler does; the bench bounds it end to end). Counter
-saturation, a ``TRAIN_TIMEOUT`` of 0 and time-outs in RESTART and SELECT are
-not exercised. Gate-level runs wait for a netlist with scan.
+assertion in the scheduler does; the bench bounds it end to end). A
+``TRAIN_TIMEOUT`` of 0 is checked only not to expire within 3 us, not to
+last 65,536 units. Saturation of ``LINES_ADJUSTED``, ``PACKETS_MALFORMED``
+and the header's blanking count, and the wrap of ``PACKETS``, are not
+exercised, because each needs about 65,536 lines, packets or blanking cycles,
+beyond the time budget of the runs. The two mutant survivors above rest on
+reading, not on a proof. Gate-level runs wait for a netlist with scan.
 
 Unit benches
 ------------
@@ -535,5 +664,7 @@ known faults.
      - ``rd_words`` counts a word from its first read character
      - ``rd_words`` counts a word that is not fully read
 
-Each counterexample above is to become a bench case. None is in the bench
-yet.
+The rate change counterexamples became review findings R20 to R22 and the
+read pipeline's four-lane case R23; the bench runs that cover them are named
+in the review table. The other read pipeline counterexamples are covered by
+the scheduler's assertions and its unit bench, not by the top-level bench.

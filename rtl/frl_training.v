@@ -439,9 +439,9 @@ module frl_training (
             end
             if (enter_down) begin
                 link_down <= 1'b1;
-                lanes_used <= 1'b0;
             end
-            if (state == IDLE && halted && !start_link) begin
+            // Lanes stay on until the scheduler has closed its open block, so its parity is sent.
+            if ((state == IDLE || state == DOWN) && halted && !start_link) begin
                 lanes_used <= 1'b0;
             end
             if (finish_restart) begin

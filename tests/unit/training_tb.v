@@ -673,7 +673,7 @@ module training_tb;
         wait_state(DOWN, 100.0);
         check(link_downs, 2, "LINK_DOWN event");
         check(link_status[5], 1'b1, "STATUS LINK_DOWN");
-        settle(100.0);
+        settle(300.0);
         check(phy_lane_en, 4'd0, "no lanes in DOWN");
         check({phy_lane0_zero, phy_lane3_zero}, 2'b11, "lanes zero in DOWN");
         check(lane_on, 4'd0, "lane clocks stopped in DOWN");
