@@ -20,22 +20,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "vclk", "period_ns": 0.84175, "target_ns": 0.84175},
-    {"port": "aclk", "period_ns": 1.6835, "target_ns": 1.6835},
-    {"port": "lclk_hi", "period_ns": 1.5, "target_ns": 1.5},
-    {"port": "lclk_lo", "period_ns": 3.0, "target_ns": 3.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "vclk",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.6835,
+      "target_ns": 1.6835
+    },
+    {
+      "port": "lclk_hi",
+      "period_ns": 1.5,
+      "target_ns": 1.5
+    },
+    {
+      "port": "lclk_lo",
+      "period_ns": 3.0,
+      "target_ns": 3.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "vclk_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "vclk_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "aclk_rst_n", "active": "low", "sync": false},
-    {"port": "lclk_rst_n", "active": "low", "sync": false}
+    {
+      "port": "aclk_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lclk_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "frl_tx_tb",
-    "files": ["tb/frl_tx_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/frl_tx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,9 +93,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/frl_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/frl_tx_full.sdc"]},
-  "goal": {"figure": "bench_lost_pixels", "claimed": 0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/frl_tx_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lost_pixels",
+    "claimed": 0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

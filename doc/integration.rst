@@ -50,7 +50,9 @@ Routing and power
 -----------------
 
 * Signals use M1 to M7. Every third M7 track is kept free of the block's
-  metal, power included, for the hub's port-to-port routes.
+  metal, power included, for the hub's port-to-port routes. The kept tracks
+  are the platform's M7 tracks at x = 0.016 + 0.576 n um from the block's
+  west edge (n = 0, 1, 2 and so on), over the whole block height.
 * M8 and M9 carry power only; the M9 straps are the block's supply pins.
 * The block's static IR drop share is stated with the sign-off figures in the
   run records.

@@ -1,0 +1,372 @@
+Floorplan, pins and power grid
+==============================
+
+``frl_tx`` is hardened flat with OpenROAD-flow-scripts on ASAP7. Our own hooks
+size the outline from the synthesized netlist, place the macros and pins,
+build the power grid, keep every third M7 track free for the hub, and swap the
+flops for scan flops. The stages run from ``flow/flow.mk`` (``make synth``,
+``make floorplan``, ``make place``) on 8 threads, and each stage leaves its
+database under ``build/flow``.
+
+Outline
+-------
+
+The die is 1.6 times as wide as it is tall, and the core sits 2.16 um inside
+it on every side. 2.16 um is 8 rows of 0.27 um and 45 M4 pitches of 0.048 um,
+so rows, M4 tracks and the macro grid below share one origin.
+
+The floorplan hook sizes the core for 53% starting utilization, counting the
+standard cells and the macros. Every DFFHQN and DFFLQN flop is counted at the
+area of its scan twin, because the swap happens in the same stage. With
+``A`` the cell and macro area and ``m`` the margin, the die height ``H``
+solves
+
+.. math::
+
+   (1.6 H - 2m)(H - 2m) = A / 0.53
+
+The core height is then rounded to whole rows and the core width, from the
+aspect ratio, to whole sites. No die size is typed in anywhere.
+
+Macro row
+---------
+
+The 16 video macros (``fakeregfile_128x64``, 8.36 by 33.6 um) form one row
+across the middle of the core. Macro ``m`` holds bank ``m/4`` and slice
+``m%4``, so the row holds four groups from west to east, group ``s`` being
+macros ``s``, ``s+4``, ``s+8`` and ``s+12``. Each group takes one 64-bit
+slice of the packer word from the north band and returns its read data to the
+slice registers in the south band.
+
+The register files have all their pins on one long edge, on M4, with read
+data at the south end. Macros stand in facing pairs, MY then R0, so both pin
+edges of a pair face the pin channel between them, and pairs stand back to
+back. The row starts at the core's west edge and what the core leaves over
+widens the pin channels equally.
+
+- Each macro's south edge lies on a row boundary that is also a multiple of
+  2.16 um from the die origin, so its M4 pins land on M4 tracks.
+- The row is centred in the core height.
+- Every macro has a hard placement blockage 1.08 um (4 rows) wider on each
+  side, and tap rows are cut by the same amount.
+- The pin channels and the back-to-back joints leave row pieces under
+  14 um, which would get no legal tap cells. They carry a hard placement
+  blockage, and the tap hook drops row pieces under 14 um.
+
+The two island macros (``fakeregfile_64x64``, 8.36 by 28.0 um) form a facing
+pair of their own, the one holding packets 0 to 15 to the west. The plan puts
+them at the east end of the macro row. That needs a core of at least
+169.92 um (150.48 um of macros and nine channels of 2.16 um), and the 53%
+outline is that wide only with about 4,460 um2 of cells counted at scan twin
+area. The present netlist has about 3,300 um2, so the core is 159.0 um wide.
+The hook then stands the island pair on the east end of the video row, just
+above group 3 with both halos between them, flush with the core's east edge
+and under the island pins. It keeps the plan's row whenever the core is wide
+enough.
+
+.. list-table:: Macro row in the run of ``make place`` below
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 158.976 by 97.740 um
+   * - video row south edge
+     - 34.56 um
+   * - pin channel
+     - 3.132 um
+   * - island pair south edge
+     - 71.28 um
+   * - hard blockages
+     - 18 halos and 17 channels, joints and slivers
+
+Pins
+----
+
+Pins are placed by a hook after the macros, so the video and island pins can
+stand over their macros. North and south pins are on M5 and west pins on M4,
+spread evenly over their span on the layer's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, west to east or north to south
+     - span
+   * - north
+     - ``aclk``, ``aclk_rst_n``
+     - west end, over the aclk logic
+   * - north
+     - ``vid_data``, ``vid_valid``, ``vid_de``, ``vid_hsync``,
+       ``vid_vsync``, with ``vclk`` and ``vclk_rst_n`` in the middle
+     - the four video groups
+   * - north
+     - ``isl_data``, ``isl_valid``, ``isl_last``, ``isl_ready``
+     - the island pair
+   * - south
+     - ``phy_lane0`` to ``phy_lane3``
+     - one quarter of the width each, lane 0 west
+   * - south
+     - ``phy_rate``, ``phy_lane_en``, ``lclk_hi``, ``lclk_rst_n``,
+       ``lclk_lo``, ``phy_ready``, ``phy_ffe``
+     - 6 um at the middle, beside the clock switch
+   * - west
+     - AXI4-Lite
+     - beside the north band
+   * - west
+     - ``scdc_status``, ``scdc_valid``, ``irq``
+     - beside the south band, next to the row
+   * - west
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - the south end
+
+No west pin stands beside the macro row, whose M4 obstructions would push its
+wires up to M5.
+
+Kept M7 tracks
+--------------
+
+Every third M7 track stays free of our metal for the hub's port-to-port
+routes. The kept tracks are those of the platform's M7 track grid with index
+0, 3, 6 and so on from the die's west edge, at x = 0.016 + 0.192 k um. Each
+gets a routing obstruction one wire wide (0.032 um) over the whole die
+height. The obstructions apply to supply nets as well.
+
+pdngen drops every stripe that runs beside a die-high obstruction, so the
+obstructions are made right after the grid. The same hook first checks that
+no supply shape on M7, vias included, comes within M7 spacing of a kept
+track, and stops the flow if one does. Signal routing stays on M2 to M7
+(``MAX_ROUTING_LAYER`` is M7) and M8 and M9 carry power only. The hub's
+top owner must be told the track phase above.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54 per net
+   * - M5
+     - vertical straps, VDD 1.08 from VSS
+     - 0.12
+     - 2.16
+   * - M6
+     - horizontal straps, VDD 2.16 from VSS
+     - 0.288
+     - 4.32
+   * - M7
+     - landings on the two free tracks between kept tracks, VSS on the first
+     - 0.032
+     - 2.304 (36 tracks)
+   * - M8
+     - horizontal straps, each over an M6 strap of its own net
+     - 0.96
+     - 8.64
+   * - M9
+     - vertical straps, the block's supply pins
+     - 0.96
+     - 8.64
+
+M6 joins M8 through via stacks that land on M7. An M8 strap lies over every
+second M6 pair, and wherever an M7 landing crosses both, a V6 array of 3 cuts
+and a V7 array of 12 cuts join the three layers. pdngen draws the landings as
+stripes over the whole core, and a hook cuts each one back to the width of
+the M8 strap above it and removes the vias left without a landing. The run
+below kept 1,587 landings.
+
+The sizes follow from the rules and the load:
+
+- M8 and M9 straps of 0.96 um need 0.5 um of spacing on long runs, and a
+  strap of 1 um or more would need 1.0 um. With VDD and VSS 2.16 um apart
+  the gap is 1.2 um.
+- M7's width table starts at 0.032 and 0.16 um. Only 0.032 fits between two
+  kept tracks with spacing to both.
+- The M6 to M7 and M7 to M8 connections use a cut pitch of 0.34 by 0.08 um
+  and M8 to M9 one of 0.114 um, to keep pdngen's V6, V7 and V8 arrays within
+  the deck's cut spacing. The deck has not been run on this grid yet.
+- The 128x64 register files carry 45 VDD and 45 VSS stripes on M4 across
+  their width, the 64x64 files 19 and 20. Every M5 strap that crosses a
+  macro joins them through V4.
+- The static drop limit is 2.5% of 0.63 V, 15.8 mV per rail, with 3 mW for
+  each 128x64 macro and 1.5 mW for each 64x64 macro. We estimated the drop
+  on the placed design at the slow corner with the flow's default activity
+  for the logic, taking the M9 straps over their whole length as the
+  sources. With M5 straps every 4.32 um the worst drop was 5.0% on VDD and
+  5.5% on VSS, and with the same placement and M5 every 2.16 um it was 2.8%
+  and 3.1%. The placement summary of every run repeats this estimate, and
+  the run below gave 3.79% on VDD and 2.62% on VSS, with an average drop
+  under 1 mV. The worst nodes lie on the M1 and M2 rails between M5 straps,
+  under clusters of XOR and XNOR cells whose default activity gives each
+  about 0.1 mW. The figure is an estimate above the limit. Sign-off judges
+  the drop with the workload's activity.
+
+The platform gives M8 and M9 no resistance, and the flow's drop analysis stops
+(PSM-0021) without one. ``flow/supply_rc.tcl`` sets 8.4e-3 and 8.9e-3 in the
+units of the platform's layer table, for the placement summary and before
+the final report. We have not checked these values against the kit.
+
+Scan flops
+----------
+
+``scan_replace`` crashes on ASAP7, so a floorplan hook rebuilds every DFFHQN
+and DFFLQN flop as its SDFH or SDFL twin under the same name. Both have QN
+only, so the data path keeps its polarity. SE is tied to ``scan_en`` and SI
+stays open until the chains are stitched after global placement. DFFHQx4,
+which has no twin, is kept out of synthesis. The 12 asynchronous-reset flops
+of the reset synchronizers have no scan twin and stay as they are.
+
+Deleting a flop drops its pins from every timing exception, and OpenSTA then
+keeps an exception with no ``-to`` that covers every path from its clock. In
+our first full run every crossing bound became a bound on all of its clock's
+paths, and no vclk, aclk or lclk path group was left. The hook now saves the
+constraints before the swap, removes all path exceptions afterwards, reads
+the saved constraints again, and stops unless the constraints written then
+are the same as before. Without the removal it stops with FLW-913.
+
+Flow settings
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setting
+   * - synthesis
+     - ``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT SLVT``, empty
+       ``ADDER_MAP_FILE``, ``SYNTH_ARGS = -noabc``, ABC's delay target from
+       the fastest clock in the design description, ``DFFHQx4`` in
+       ``DONT_USE_CELLS`` on make's command line
+   * - timing
+     - ``CORNERS = slow fast`` with the SS and FF libraries, the register
+       files' typical views in both
+   * - floorplan
+     - outline, pins, scan flops, macro row, tap cells and grid by our hooks
+   * - placement
+     - timing-driven global placement at a target density of 0.60, resizing,
+       detailed placement, and a summary of area, slack per clock and drop
+   * - routing
+     - M2 to M7 for signals, M4 to M7 for clocks
+
+ORFS copies ``SDC_FILE`` into its results folder, where the flow constraints
+would not find the files they source. ``flow/flow.mk`` therefore hands ORFS a
+one-line file under ``build/flow`` that sources
+``constraints/frl_tx_flow.sdc`` where it stands. ORFS reruns a stage when its
+inputs change but does not see most of our hooks, so ``flow/flow.mk``
+removes a stage's database when one of its hooks is newer, and the flow
+restarts there. A change of synthesis settings needs ``make
+flow-clean-synth``.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` reads the floorplan and placed databases and
+``flow/config.mk`` and fails unless every rule below holds. ``make
+check-floorplan-bad`` runs it on the same databases damaged in memory by the
+case in ``tests/cases``, and passes only if all eight rules fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - holds when
+   * - utilization
+     - cells and macros over the core at the start, taps left out, are within
+       1 point of 53%, and the setting is 53
+   * - aspect
+     - the die is 1.6:1 within 1%
+   * - macro row
+     - groups, order, orientation, row grid and channels are as above, and the
+       island pair stands off the row only when the core is too narrow
+   * - keep-outs
+     - a hard blockage covers every halo and every channel, and no cell
+       stands in one
+   * - pin edges
+     - every signal port is on its edge, lanes run west to east and the link
+       clocks sit between lanes 1 and 2
+   * - routing layers
+     - ``MAX_ROUTING_LAYER`` is M7, no signal pin is above it and the supply
+       pins are on M9
+   * - kept M7 tracks
+     - every third track has a die-high obstruction and no supply shape is
+       within spacing of one
+   * - scan flops
+     - every flop but the reset synchronizers' is a scan flop whose SE comes
+       from ``scan_en`` through buffers only
+
+Results
+-------
+
+The figures below come from the last run of ``make check-floorplan`` on the
+full RTL, with the flow constraints. Slack is taken at placement with ideal
+clocks over both corners. ``signoff run --early`` on the same placed database
+passed its placement (taps), constrained, exceptions and sdc checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 19,776 cells and 18 macros, 2,938 um2 of cells
+   * - cells after placement
+     - 20,976 cells and 1,105 tap cells, 3,363 um2 of cells
+   * - die and core
+     - 163.296 by 102.060 um, core 158.976 by 97.740 um
+   * - utilization
+     - 53.45% at the start, 53.79% after placement
+   * - SLVT share of placed cells
+     - 6.7%
+   * - drop estimate, default activity
+     - 3.79% on VDD, 2.62% on VSS
+
+.. list-table:: Worst slack at placement (ps)
+   :header-rows: 1
+
+   * - clock
+     - setup
+     - hold
+   * - vclk
+     - 150.9
+     - -15.4
+   * - aclk
+     - 440.5
+     - 0.4
+   * - lclk_hi
+     - 472.8
+     - 43.2
+   * - lclk_lo
+     - 1272.3
+     - 1525.3
+   * - lclk
+     - 464.6
+     - 12.6
+   * - scan_clk
+     - 1576.2
+     - -15.4
+   * - all groups, crossing bounds included
+     - 150.9 (TNS 0)
+     - -15.4
+
+The floorplan check gave 9 passed and 0 failed on these databases, and 1
+passed and 8 failed on the damaged case.
+
+Open points
+-----------
+
+- The scan chains are not stitched, so every SI pin is open and the flow
+  warns of 4,859 floating pins.
+- Pin access and routing in 3.1 um pin channels, with every third M7 track
+  kept, have not been tried. Global routing is the next stage.
+- Hold at placement is timed with ideal clocks and is not repaired before the
+  clock tree.
+- The drop estimate is above the 2.5% limit with default activity, and rests
+  on typical-only macro views. It has not been run with the workload.
+- The bands are not fenced. The packer's write slices, the read slice
+  registers and the lanes find their places by global placement alone.

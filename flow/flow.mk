@@ -1,0 +1,91 @@
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/frl_tx/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/frl_tx/base
+FLOW_CORES   := 8
+
+FLOW_SDC      := $(FLOW_WORK)/frl_tx_flow.sdc
+SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
+PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
+
+# The platform sets DONT_USE_CELLS after the design config is read, so our list
+# goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# STAGE HOOKS
+# ORFS reruns a stage when its inputs change but does not see our hooks. A hook
+# newer than its stage's database removes that database, so the flow restarts
+# there. Synthesis settings in config.mk need 'make flow-clean-synth'.
+FLOW_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_5_place_dp
+FLOW_HOOKS.2_1_floorplan       := flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl
+FLOW_HOOKS.2_2_floorplan_macro := flow/macros.tcl flow/pins.tcl
+FLOW_HOOKS.2_4_floorplan_pdn   := flow/m7_tracks.tcl flow/pdn.tcl flow/pdn_landings.tcl
+FLOW_HOOKS.3_5_place_dp        := flow/report_place.tcl flow/supply_rc.tcl
+
+.PHONY: synth floorplan place place-image check-floorplan check-floorplan-bad flow-inputs flow-stale flow-clean-synth
+
+# INPUT DATES
+# Stages rerun on content, not dates: inputs unchanged since the last good run
+# get back the date they had then.
+FLOW_MANIFEST := $(FLOW_WORK)/inputs.json
+
+flow-inputs:
+	python3 scripts/flow_inputs.py restore --manifest $(FLOW_MANIFEST)
+
+flow-stale: flow-inputs
+	@$(foreach stage,$(FLOW_STAGES), \
+	  for hook in $(FLOW_HOOKS.$(stage)); do \
+	    if [ -f $(FLOW_RESULTS)/$(stage).odb ] && [ $$hook -nt $(FLOW_RESULTS)/$(stage).odb ]; then \
+	      echo "flow: $$hook is newer than $(stage).odb, the flow restarts there"; \
+	      rm -f $(FLOW_RESULTS)/$(stage).odb; \
+	      break; \
+	    fi; \
+	  done;)
+
+$(FLOW_SDC): constraints/frl_tx_flow.sdc $(wildcard constraints/*.tcl)
+	mkdir -p $(dir $@)
+	echo "source $(CURDIR)/constraints/frl_tx_flow.sdc" > $@
+
+flow-clean-synth:
+	$(ORFS) clean_synth
+
+# STAGES
+synth: flow-inputs $(FLOW_SDC)
+	$(ORFS) synth
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+
+floorplan: flow-stale $(FLOW_SDC)
+	$(ORFS) floorplan
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+
+place: flow-stale $(FLOW_SDC)
+	$(ORFS) place
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+
+place-image: place
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FRL_ODB=$(PLACED_ODB) \
+	  FRL_IMAGE=$(FLOW_WORK)/frl_tx_placed.png \
+	  openroad -no_init -exit $(CURDIR)/flow/place_image.tcl
+
+# FLOORPLAN CHECK
+# The damaged case must fail every rule but the inputs, so the check is seen to
+# reject a bad floorplan.
+FLOORPLAN_CHECK := FRL_FLOORPLAN_ODB=$(FLOORPLAN_ODB) FRL_PLACED_ODB=$(PLACED_ODB) \
+	FRL_CONFIG=flow/config.mk openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK) | tee $(FLOW_REPORTS)/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+check-floorplan-bad: place
+	FRL_CHECK_EDITS=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) > $(FLOW_REPORTS)/check_floorplan_bad.txt; \
+	  status=$$?; cat $(FLOW_REPORTS)/check_floorplan_bad.txt; \
+	  test $$status -ne 0 && test "$$(grep -c '^FAIL' $(FLOW_REPORTS)/check_floorplan_bad.txt)" -eq 8
