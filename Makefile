@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/frl_tx.toml
 
-.PHONY: all ci bench early cases model-selftest check-cases clean
+.PHONY: all ci bench early cases model-selftest check-cases report-modes clean
 
 all: place
 
@@ -37,3 +37,10 @@ ci: model-selftest check-cases bench place early check-floorplan check-floorplan
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
+
+# PER-MODE TIMING AT PLACEMENT
+report-modes: place
+	for mode in full fallback shift; do \
+	  MODE=$$mode ODB=$(PLACED_ODB) openroad -no_init -no_splash -threads 4 -exit scripts/report_modes.tcl \
+	    | grep -E '^MODE|setup WNS|TNS' || exit 1; \
+	done | tee $(FLOW_REPORTS)/modes.txt

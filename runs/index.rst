@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that decided something, newest last. The first four ran
+on the working tree before the flow was committed, with the RTL of the commit
+before it. Timing is at the slow
+corner with ideal clocks before the tree, from the flow SDC; area is standard
+cell area without macros (4,962.5 um2) and taps. Each run has its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth_01
+     - flow not yet committed
+     - synthesis
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 2,848
+     - ``synth_01.rst``
+   * - floorplan_01
+     - flow not yet committed
+     - floorplan
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``floorplan_01.rst``
+   * - place_01
+     - flow not yet committed
+     - detailed placement, failed
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``place_01.rst``
+   * - place_02
+     - flow not yet committed
+     - placement
+     - none reported
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 3,376
+     - ``place_02.rst``
+   * - place_03
+     - efcde84
+     - placement
+     - +150.9 (vclk)
+     - 0.0
+     - -15.4 (vclk, ideal clocks)
+     - not routed
+     - not routed
+     - 3,363
+     - ``place_03.rst``
