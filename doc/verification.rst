@@ -537,7 +537,14 @@ runs it.
   off the ``lclk_hi`` side is abandoned, and ``LINK_EN`` set again trains at
   4x12 with no source enabled. We read it as follows: the link sequencer,
   which only ``lclk_rst_n`` resets, finishes the step through the switch's
-  report, and the training state machine waits in IDLE.
+  report, and the training state machine waits in IDLE. The RTL settles it
+  differently, and the interface follows the RTL: the controller returns to
+  IDLE with rate, select and relock kept, and the next ``LINK_EN`` resumes at
+  the select step, which waits for the switch's report and ``phy_ready``
+  before it selects the rate's source, so no training starts without a
+  source. The model was not changed to this reading, so that resume path is
+  not model-checked; the bench's ``training`` run clears ``LINK_EN`` during a
+  step and trains again.
 * lclk reset while the PHY relocks ``lclk_lo``
   (``LCLK_RESET_WHILE_LO_STABLE``). After a step into 4x6 the PHY relocks
   ``lclk_lo`` with lclk parked on ``lclk_hi``. ``lclk_rst_n`` moves the select
