@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/frl_tx.toml
 
-.PHONY: all ci bench early cases model-selftest check-cases report-modes clean
+.PHONY: all ci own-ci bench early cases model-selftest check-cases report-modes clean
 
 all: place
 
@@ -17,7 +17,7 @@ model-selftest:
 check-cases:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --output $(BUILD)/cases > /dev/null
-	diff -r -x island_packets.txt -x floorplan_bad.tcl $(BUILD)/cases tests/cases
+	for file in $(BUILD)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
 # FUNCTION
 bench:
@@ -26,6 +26,9 @@ bench:
 # FLOW
 include flow/flow.mk
 
+# OWN CHECKS
+include scripts/own.mk
+
 # PROTOCOL MODELS (outside CI)
 -include model/murphi/model.mk
 
@@ -33,7 +36,10 @@ include flow/flow.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-ci: model-selftest check-cases bench place early check-floorplan check-floorplan-bad
+# Own checks that run before the tree, each with its bad case.
+own-ci: switch-check switch-check-bad x-check x-check-bad slvt-check slvt-check-bad gray-skew-check gray-skew-check-bad
+
+ci: model-selftest check-cases bench place early check-floorplan check-floorplan-bad own-ci
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -675,3 +675,208 @@ The rate change counterexamples became review findings R20 to R22 and the
 read pipeline's four-lane case R23; the bench runs that cover them are named
 in the review table. The other read pipeline counterexamples are covered by
 the scheduler's assertions and its unit bench, not by the top-level bench.
+
+Own checks
+----------
+
+The sign-off command does not measure the clock switch, the state after
+reset, the SLVT share, the Gray bus bound and skew, or clock skew and
+insertion per tree, so we check these with short scripts of our own. Each
+has a make target in ``scripts/own.mk`` and a ``-bad`` target that feeds a
+broken input from ``tests/cases`` and must see the check fail with the
+expected line. Every script fails on a missing tool, input or report line.
+The starting utilization is already measured by the floorplan check (cells
+and macros over the core of the floorplan database, taps left out, 53%
+within one point), so ``utilization-check`` runs that check rather than a
+second script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it measures
+     - how
+   * - ``switch-check``
+     - lclk phases and switch time over 1,000 switches each way
+     - ``frl_clock_switch`` synthesized alone by Yosys with the kit's
+       Liberty, simulated in Icarus with the kit's zero-delay cell models
+   * - ``x-check``
+     - every output port known after reset, and lclk running
+     - four-state Icarus run of ``frl_tx`` (RTL, or ``X_NETLIST``) with our
+       own macro models
+   * - ``slvt-check``
+     - SLVT cells (names ending in ``_SL``) over all logic cells, at most
+       35%
+     - OpenROAD on a database or a netlist linked to the kit's LEF; taps,
+       fill, decap and macros are left out
+   * - ``gray-skew-check``
+     - for each Gray bus, the longest path from the launching clock pin to
+       the first synchronizer stage (841.75 ps) and the bus skew (150 ps)
+     - OpenSTA at SS with the full-mode SDC
+   * - ``clock-check``
+     - insertion (350 ps, 400 ps for lclk behind the switch) and skew
+       (80 ps) of every clock tree in each of the three modes
+     - OpenSTA at SS with propagated clocks on a database with a tree
+
+Switch runs
+~~~~~~~~~~~
+
+The bench drives both sources at 50% duty and changes the select at random
+times, one change in four within three lclk_lo cycles of the last, which
+often falls during a switch. Each lclk_lo phase is stretched by 1 ps so that
+the phase between the sources sweeps through every value during a run. A
+switch is done when the status shows only the selected side on and lclk has
+had a rising edge from the selected source alone. The run fails on a phase
+under 750 ps, a switch not done within 8 nominal lclk_lo cycles, an lclk
+edge from the unselected source after the switch, or an unknown lclk. The
+switch flops start unknown, as they have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lclk_hi, lclk_lo (ns)
+     - switches to hi, to lo
+     - changes during a switch
+     - shortest high, low phase (ps)
+     - longest switch (lclk_lo cycles)
+   * - 1.5, 3.0
+     - 1005, 1000
+     - 315
+     - 750, 750
+     - 2.70
+   * - 1.5, 6.0
+     - 1032, 1000
+     - 282
+     - 750, 750
+     - 3.02
+   * - 1.8, 3.0
+     - 1028, 1000
+     - 360
+     - 900, 900
+     - 2.86
+   * - 1.8, 6.0
+     - 1022, 1000
+     - 320
+     - 900, 900
+     - 2.43
+   * - 2.25, 3.0
+     - 1028, 1000
+     - 406
+     - 1125, 1125
+     - 3.09
+   * - 2.25, 6.0
+     - 1021, 1000
+     - 345
+     - 1125, 1125
+     - 2.53
+
+All six runs passed. The bad case removes the high side's cross gating in
+the netlist (``tests/cases/switch_bad.ys``), and every run then fails with
+low phases down to 11 ps. Note that these are zero-delay figures, so the
+shortest phase equals the source's own half period, and the cells' duty
+distortion is left to the pulse-width check of sign-off.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - ``x-check``
+     - RTL
+     - pass: 15,067 samples over 1.5 us after a 300 ns settling time, none
+       unknown; 333 lclk edges before ``LINK_EN`` and 671 after; ID read
+       back
+   * - ``x-check``
+     - synthesized netlist
+     - pass, the same figures
+   * - ``slvt-check``
+     - synthesized netlist
+     - pass: 2,368 of 19,776 cells, 11.97%
+   * - ``slvt-check``
+     - placed database
+     - pass: 1,477 of 20,976 cells, 7.04%
+   * - ``gray-skew-check``
+     - placed database, parasitics estimated from placement, ideal clocks
+     - pass: delay 75.5, 70.8, 68.7 and 69.0 ps and skew 17.3, 11.8, 10.5
+       and 10.9 ps for the video write and read pointers and the island
+       write and read counts
+   * - ``clock-check``
+     - placed database
+     - fails, because no clock tree exists (a lane clock net drives 2,288
+       register clock pins)
+
+The x-check holds all three resets for 16 lclk_lo cycles with every clock
+running and releases them together. It then samples every output port each
+100 ps: the PHY outputs, ``isl_ready``, the AXI ready, valid and response
+outputs, ``irq`` and ``scan_out``. ``s_axi_rdata`` is checked only while
+``s_axi_rvalid`` is high, because its value is free otherwise. Halfway, the
+bench reads ``ID`` and sets ``LINK_EN``, so the lanes leave their reset
+values and send training characters. The bad case
+(``tests/cases/x_bad.patch``) removes the reset of ``phy_ffe`` in a copy of
+the RTL, and the check fails with ``phy_ffe`` unknown.
+
+The SLVT, Gray and clock bad cases are Tcl edits applied to the design in
+memory: every second logic cell swapped for its SLVT twin (53.5%), 2 pF on
+one bit of the video write pointer, and 300 fF on the aclk root net. Each
+fails with the expected line.
+
+Clock tree estimate
+~~~~~~~~~~~~~~~~~~~
+
+The flow does not build a clock tree yet, so ``clock-check`` cannot pass on
+any database of the flow. To exercise the script we ran the stock ORFS clock
+tree stage (no hooks, no timing repair) on a copy of the placed database in
+a scratch folder. Its figures say how far a stock tree is from the targets,
+not what our tree will reach. Parasitics are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - sinks
+     - full: insertion, skew (ps)
+     - fallback
+     - shift
+   * - vclk
+     - 1570
+     - 468.3, 115.6
+     - 468.3, 115.6
+     - 593.7, 79.0
+   * - aclk
+     - 287
+     - 233.9, 63.7
+     - 233.9, 63.7
+     - 361.4, 63.7
+   * - lclk
+     - 3028
+     - 794.1, 111.4
+     - 796.3, 111.4
+     - 868.2, 119.9
+   * - lclk_hi, lclk_lo (switch flops)
+     - 2, 2
+     - 217.1, 218.7
+     - 217.1, 218.7
+     - 268.9, 269.3
+
+On this scratch tree the Gray bus skew, which now includes the launch and
+capture clock arrivals, is 87.9, 123.0, 71.9 and 142.3 ps, so the island
+read count is within 8 ps of its limit.
+
+What was not run or is open:
+
+* ``clock-check`` and ``gray-skew-check`` have not run on a routed database
+  with extracted parasitics, which does not exist yet. The extraction path
+  of the scripts (SPEF, or OpenRCX on a routed database) is untested.
+* In shift, OpenSTA passes no rising edge through a clock gate whose SE is
+  held at 1, so sinks behind a clock gate are measured at the falling edge
+  less half the period. Every lclk sink is measured this way.
+* The x-check drives ``phy_ready`` high throughout and offers no video,
+  island or SCDC traffic, so it covers the state after reset and the start
+  of training only.
+* The switch bench takes a 1 ps stretch of lclk_lo to sweep the phase, and
+  edges of the two sources that fall in the same picosecond are counted as
+  neither, so such an edge neither completes nor spoils a switch.

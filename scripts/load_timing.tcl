@@ -1,0 +1,94 @@
+# Shared by the gray skew and clock checks. The caller defines stop, which fails the check.
+
+# INPUTS
+foreach name {FRL_ODB FRL_SDC} {
+  if { ![info exists ::env($name)] || ![file readable $::env($name)] } {
+    stop "$name does not name a readable file"
+  }
+}
+set spef [expr {[info exists ::env(FRL_SPEF)] ? $::env(FRL_SPEF) : ""}]
+if { ![info exists ::env(FRL_SCRATCH)] } {
+  set ::env(FRL_SCRATCH) build/own
+}
+if { $spef != "" && ![file readable $spef] } {
+  stop "FRL_SPEF $spef is not readable"
+}
+
+# SLOW CORNER
+# The kit's SS views of the three threshold voltages and the macros' typical view, which the mode SDC
+# derates by 10%.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_*.lib*]
+if { [llength $libs] != 15 } {
+  stop "found [llength $libs] of the 15 SS libraries in $lib_dir"
+}
+lappend libs $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
+if { [catch {
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_db $::env(FRL_ODB)
+  read_sdc $::env(FRL_SDC)
+} message] } {
+  stop "could not load the design: $message"
+}
+set block [ord::get_db_block]
+
+# CLOCK TREE
+# Without a tree a clock net drives its registers directly. A net with more than this many clock pins
+# means that no tree has been built.
+set tree_fanout_limit 100
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net != "" } {
+    dict incr clock_nets [get_full_name $net]
+  }
+}
+set widest_clock_net ""
+set widest_fanout 0
+dict for {net count} $clock_nets {
+  if { $count > $widest_fanout } {
+    set widest_fanout $count
+    set widest_clock_net $net
+  }
+}
+set tree_built [expr {$widest_fanout > 0 && $widest_fanout <= $tree_fanout_limit}]
+puts "FIGURE clock_net_max_register_pins $widest_fanout"
+if { $tree_built } {
+  set_propagated_clock [all_clocks]
+  puts "note: clock tree found, clocks propagated"
+} else {
+  puts "note: no clock tree ($widest_clock_net drives $widest_fanout register clock pins), clocks ideal"
+}
+
+# PARASITICS
+# Extracted from SPEF when given, else extracted from the routed wires, else estimated from placement.
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { [catch {
+  if { $spef != "" } {
+    read_spef $spef
+    set parasitics "SPEF $spef"
+  } elseif { $routed } {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef [file join $::env(FRL_SCRATCH) extracted.spef]
+    file mkdir $::env(FRL_SCRATCH)
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted from the routed wires into $spef"
+  } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+} message] } {
+  stop "parasitics: $message"
+}
+puts "note: parasitics $parasitics"

@@ -1,0 +1,97 @@
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_RESULTS ?= $(CURDIR)/$(BUILD)/flow/results/asap7/frl_tx/base
+SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+OWN_WORK := $(BUILD)/own
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+
+# Inputs, each overridable on the command line
+X_NETLIST   ?=
+SLVT_DESIGN ?= $(PLACED_ODB)
+GRAY_ODB    ?= $(PLACED_ODB)
+CLOCK_ODB   ?= $(FLOW_RESULTS)/4_cts.odb
+SPEF        ?=
+
+export FLOW_HOME
+
+.PHONY: own-checks switch-check switch-check-bad x-check x-check-bad slvt-check slvt-check-bad \
+	utilization-check utilization-check-bad gray-skew-check gray-skew-check-bad clock-check clock-check-bad
+
+own-checks: switch-check x-check slvt-check gray-skew-check clock-check
+
+# Run an OpenROAD check into a log and show its result lines. $(1) name, $(2) script, $(3) settings
+define openroad_check
+	@mkdir -p $(OWN_WORK)
+	$(3) FRL_SCRATCH=$(OWN_WORK)/$(1) $(OPENROAD) $(2) > $(OWN_WORK)/$(1).txt 2>&1; status=$$?; \
+	  grep '^FIGURE\|^PASS\|^FAIL\|^note\|^Apply\|^RESULT' $(OWN_WORK)/$(1).txt; \
+	  grep -q '^RESULT' $(OWN_WORK)/$(1).txt || tail -3 $(OWN_WORK)/$(1).txt; \
+	  exit $$status
+endef
+
+# A bad case must fail with the expected line, not for some other reason. $(1) name, $(2) expected line
+define expect_failure
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(3) > $(OWN_WORK)/$(1)-bad.txt 2>&1; then \
+	  cat $(OWN_WORK)/$(1)-bad.txt; echo "FAIL $(1) passed on the bad case"; exit 1; fi
+	@grep '^FAIL\|^ERROR' $(OWN_WORK)/$(1)-bad.txt | head -5
+	@grep -q '$(2)' $(OWN_WORK)/$(1)-bad.txt || { echo "FAIL $(1) failed without '$(2)'"; exit 1; }
+	@echo "PASS $(1) fails on the bad case"
+endef
+
+# CLOCK SWITCH
+switch-check:
+	scripts/switch_check.sh $(OWN_WORK)/switch
+
+switch-check-bad:
+	@mkdir -p $(OWN_WORK)
+	$(call expect_failure,switch-check,low phase of,OWN_WORK=$(OWN_WORK)/bad SWITCH_EDITS=tests/cases/switch_bad.ys)
+
+# FOUR-STATE RUN AFTER RESET
+x-check:
+	X_NETLIST=$(X_NETLIST) scripts/x_check.sh $(OWN_WORK)/x
+
+x-check-bad:
+	@mkdir -p $(OWN_WORK)
+	$(call expect_failure,x-check,phy_ffe is unknown,OWN_WORK=$(OWN_WORK)/bad X_PATCH=tests/cases/x_bad.patch)
+
+# SLVT SHARE
+slvt-check:
+	$(call openroad_check,slvt,scripts/slvt_check.tcl,FRL_DESIGN=$(SLVT_DESIGN) FRL_CHECK_EDITS=$(SLVT_EDITS))
+
+slvt-check-bad:
+	@mkdir -p $(OWN_WORK)
+	$(call expect_failure,slvt-check,FAIL slvt: .* limit 35%,OWN_WORK=$(OWN_WORK)/bad SLVT_EDITS=tests/cases/slvt_bad.tcl)
+
+# STARTING UTILIZATION
+# The floorplan check already measures it (cells and macros over the core of the floorplan database,
+# 53% within one point), so these names run that check.
+utilization-check: check-floorplan
+
+utilization-check-bad: check-floorplan-bad
+
+# GRAY POINTER BUSES
+gray-skew-check:
+	$(call openroad_check,gray_skew,scripts/gray_skew_check.tcl,FRL_ODB=$(GRAY_ODB) \
+	  FRL_SDC=constraints/frl_tx_full.sdc FRL_SPEF=$(SPEF) FRL_CHECK_EDITS=$(GRAY_EDITS))
+
+gray-skew-check-bad:
+	@mkdir -p $(OWN_WORK)
+	$(call expect_failure,gray-skew-check,FAIL gray_skew: video_write skew,OWN_WORK=$(OWN_WORK)/bad \
+	  GRAY_EDITS=tests/cases/gray_skew_bad.tcl)
+
+# CLOCK SKEW AND INSERTION
+# Every mode runs even when an earlier one fails.
+clock-check:
+	@status=0; for mode in full fallback shift; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-check-$$mode || status=1; \
+	done; exit $$status
+
+clock-check-%:
+	$(call openroad_check,clock_$*,scripts/clock_check.tcl,FRL_ODB=$(CLOCK_ODB) \
+	  FRL_SDC=constraints/frl_tx_$*.sdc FRL_SPEF=$(SPEF) FRL_CHECK_EDITS=$(CLOCK_EDITS))
+
+clock-check-bad:
+	@mkdir -p $(OWN_WORK)
+	$(call expect_failure,clock-check-full,FAIL clock: aclk insertion,OWN_WORK=$(OWN_WORK)/bad \
+	  CLOCK_EDITS=tests/cases/clock_bad.tcl)
