@@ -35,8 +35,10 @@ clean clone, run record `runs/place_03.rst`), except where the row says so.
 | mid-line fallback 4x12 to 3x6 at 4K30 | no pixel lost | none lost |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 |
 | coverage (from RTL freeze) | 90% of lines and branches | 99.7% lines, 99.0% branches (`signoff --only coverage` at commit 2a83f5f, not yet in CI) |
-| switch: shortest phase, switch time | 750 ps, 8 `lclk_lo` cycles | 750 ps, 2.4 cycles on the RTL with stand-in cells; netlist run open |
-| skew, insertion, Gray bus skew | 80 ps; 350 ps (400 ps `lclk`); 150 ps | not measured yet (no tree) |
+| switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles (`make switch-check` at commit 6820e01) |
+| four-state run after reset | no control output unknown | none unknown (`make x-check` at commit 6820e01) |
+| Gray pointer buses | 841.75 ps delay, 150 ps skew | 75.5 ps, 17.3 ps at placement before the tree (`make gray-skew-check`, commit 6820e01) |
+| clock skew, insertion | 80 ps; 350 ps (400 ps `lclk`) | not measured yet (no tree) |
 | setup and hold in every mode after routing | met | not run yet |
 
 ## Closed and open
@@ -60,8 +62,8 @@ Open:
 - Clock trees, hold repair, routing, GDS and `signoff run` in every mode;
   `signoff/pending` will list the misses of that run.
 - The static IR drop, over the limit in the placement estimate.
-- Own scripts on the netlist: the 1,000 switches each way, the four-state
-  run, Gray bus skew, clock skew and insertion.
+- Clock skew and insertion (the check exists and waits for the tree), and
+  the Gray bus skew again on the routed database.
 - Coverage in CI and the RTL freeze.
 
 ## Use
@@ -72,7 +74,7 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: model self-test and case check, bench and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case |
 | `make bench` | `signoff run --only lock,design,bench,mutants` |
 | `make report-modes` | setup WNS per clock in each mode on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow` |
