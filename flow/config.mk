@@ -66,3 +66,16 @@ export MAX_ROUTING_LAYER = M7
 # CLOCK TREE
 # ps, the library's time unit
 export HOLD_SLACK_MARGIN = 20
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL       = $(FRL_ROOT)/flow/cts.tcl
+export POST_CTS_TCL      = $(FRL_ROOT)/flow/post_cts.tcl
+
+# The stock repair after the tree would run before the port budgets follow
+# the tree, so the repair runs in POST_CTS_TCL after the flow SDC is read
+# again. SDC_FILE is unset by then and the SDC comes in under its own name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FRL_FLOW_SDC           = $(WORK_HOME)/frl_tx_flow.sdc
+export FRL_REPAIR_ITERATIONS  = 300
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FRL_ROOT)/flow/global_route.tcl

@@ -70,3 +70,13 @@ cell area without macros (4,962.5 um2) and taps. Each run has its record.
      - not routed
      - 3,363
      - ``place_03.rst``
+   * - cts_01
+     - working tree, not committed
+     - clock tree, repair stopped
+     - -1185.5 (PHY outputs, after the tree)
+     - -810,473.1
+     - -370.3 (lclk_scan)
+     - not reached
+     - not reached
+     - not measured
+     - ``cts_01.rst``
