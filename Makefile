@@ -29,6 +29,9 @@ include flow/flow.mk
 # OWN CHECKS
 include scripts/own.mk
 
+# SCAN SHIFT SIMULATION (on a stitched database, not yet in the flow)
+include flow/scan.mk
+
 # PROTOCOL MODELS (outside CI)
 -include model/murphi/model.mk
 

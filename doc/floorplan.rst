@@ -370,3 +370,227 @@ Open points
   on typical-only macro views. It has not been run with the workload.
 - The bands are not fenced. The packer's write slices, the read slice
   registers and the lanes find their places by global placement alone.
+
+Scan
+----
+
+Every scan flop is stitched into one of eight chains, ``scan_in[k]`` to
+``scan_out[k]``, by ``flow/scan_stitch.tcl``. It is written for
+``POST_GLOBAL_PLACE_TCL``, after the timing-driven global placement, because
+the skip-IO placement before it is skipped once our pin hook has placed every
+pin (the log says "All pins are placed"). The resizer that follows buffers
+the chain wires, and detailed placement legalizes the lockup latches. SE was
+tied to ``scan_en`` by the floorplan hook.
+
+In test mode ``scan_clk`` reaches the flops through five clock trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - root
+     - scan flops
+   * - vclk
+     - ``u_vclk_mux``
+     - 1,566
+   * - aclk
+     - ``u_aclk_mux``
+     - 283
+   * - lclk, lane clock gates included
+     - the switch's OR gate
+     - 3,006
+   * - lclk_hi side of the switch
+     - ``u_hi_test_mux``
+     - 2
+   * - lclk_lo side of the switch
+     - ``u_lo_test_mux``
+     - 2
+
+The hook names each tree by the functional clock ports that reach its root.
+The chains follow these rules:
+
+- A chain stays inside one clock family, vclk with aclk or the three link
+  clocks. The flow constraints leave ``scan_en`` free, so a hop between
+  unrelated clocks would be timed as a functional path. The chains are shared
+  out by flop count, three to vclk and aclk and five to the link clocks, so
+  the lengths differ by 15 flops rather than one.
+- Each tree is walked from east to west in columns of 4.32 um, up one column
+  and down the next, and each chain takes a run of that order. The walk ends
+  near the aclk logic and the scan pins, which keeps the hop into aclk and the
+  chain ends short.
+- Where a chain passes from one tree to another, a lockup latch (``DLLx1``,
+  open while its clock is low) on the launching flop's clock net holds the bit
+  for half a cycle. The latches are named ``scan_lockup_*`` and listed under
+  ``[[allow]]`` in the sign-off configuration.
+- The switch's enable flops take the falling edge (``SDFLx1``). Each heads a
+  chain, followed by the rising-edge flop of its side and a lockup latch into
+  lclk. A falling-edge flop behind a rising-edge flop would take the same bit
+  in the same cycle, so it could never be loaded on its own.
+- The first stage of every ``frl_sync`` is followed on its chain by its own
+  second stage, so it feeds nothing but the next flop and never ends a chain.
+  The 12 reset synchronizer flops have no scan twin and stay off the chains.
+- SDFH and SDFL have QN only, so every flop inverts and a chain with an odd
+  number of flops returns its pattern inverted.
+- The RTL ties each ``scan_out`` to a tie cell of its own. The hook moves the
+  port to the chain's last flop and removes the tie cell.
+
+The hook prints a chain summary and writes it to ``scan_chains.txt`` in the
+flow's reports folder.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``make scan-check`` reads ``SCAN_ODB`` (the placed database unless given)
+and writes its netlist with ``write_verilog``. It first traces every chain
+back from ``scan_out[k]`` through SI pins, buffers, inverters and lockup
+latches, and fails if a chain is open, starts elsewhere than ``scan_in[k]``,
+or if a scan flop is on no chain or on two. Icarus then simulates the netlist
+with the kit's cell models and our register file models, with ``test_mode``
+and ``scan_en`` at 1 and the functional clocks stopped. The kit has RVT
+models only, so the script copies them at run time with the module names of
+the LVT and SLVT cells. Each chain gets its own LFSR sequence, 512 bits longer
+than the longest chain, and each ``scan_out`` must return it after the
+chain's shift cycles, inverted where the trace counts an odd number of flops
+and inverters. A rising-edge flop adds one shift cycle and a falling-edge
+head flop none. A missing database or tool, a netlist or compile error, or a
+run without a verdict fails.
+
+``make scan-check-bad`` opens the scan input of the middle flop of chain 3 in
+the simulated netlist only, and passes only if the run fails on that chain
+alone.
+
+Results
+~~~~~~~
+
+The figures below come from a copy of the placed database of the run above,
+stitched by the hook outside the flow and legalized with
+``detailed_placement`` (largest move 1.0 um), with ``flow/scan.mk`` read
+after ``flow/flow.mk``. Wire is the Manhattan sum between neighbours and to
+the pins, before buffering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - shift cycles
+     - inverted
+     - lockups
+     - order
+     - wire (um)
+   * - 0
+     - 616
+     - 616
+     - no
+     - 0
+     - vclk 616
+     - 2,066
+   * - 1
+     - 617
+     - 617
+     - yes
+     - 0
+     - vclk 617
+     - 1,690
+   * - 2
+     - 616
+     - 616
+     - no
+     - 1
+     - vclk 333, aclk 283
+     - 1,587
+   * - 3
+     - 602
+     - 601
+     - no
+     - 1
+     - lclk_hi 2, lclk 600
+     - 1,710
+   * - 4
+     - 602
+     - 601
+     - no
+     - 1
+     - lclk_lo 2, lclk 600
+     - 1,749
+   * - 5
+     - 602
+     - 602
+     - no
+     - 0
+     - lclk 602
+     - 1,731
+   * - 6
+     - 602
+     - 602
+     - no
+     - 0
+     - lclk 602
+     - 1,525
+   * - 7
+     - 602
+     - 602
+     - no
+     - 0
+     - lclk 602
+     - 1,286
+
+``make scan-check`` passed with no wrong bit on any chain, in about two and a
+half minutes. ``make scan-check-bad`` saw chain 3 fail with 528 of 528 bits
+wrong and the other seven chains pass. With the chain table altered (chain
+1 not inverted, chain 5 one cycle longer and chain 6 one shorter), the same
+netlist failed exactly those three chains. ``make scan-check`` on the flow's
+own placed database, which has no chains yet, failed at the trace of chain 0.
+
+We also timed the stitched copy against the flow constraints at the slow
+corner, with placement parasitics and ideal clocks, and without the resizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before stitching
+     - after stitching
+   * - worst setup slack (ps)
+     - 150.9
+     - -144.5
+   * - worst hold slack (ps)
+     - 12.7
+     - 12.7
+   * - worst scan_clk setup at an SI pin (ps)
+     - none
+     - 1,627.3
+   * - worst scan_clk hold at an SI pin (ps)
+     - none
+     - 40.6
+
+The setup miss is the hop from vclk into aclk on chain 2, at
+``u_training.u_on_hi_sync.first_stage`` behind ``scan_lockup_2_1``. With
+``scan_en`` free, OpenSTA times the vclk latch into aclk and borrows across
+the latch's open phase. With the trees in the other order the aclk latch
+into vclk missed vclk setup by 112.9 ps in the same way. In shift the same hop
+has 4.4 ns of slack on ``scan_clk``, and in the full and fallback modes
+``scan_en`` is held at 0.
+
+Open points
+~~~~~~~~~~~
+
+- The hook is not yet in ``flow/config.mk`` and ``flow/flow.mk``, so the
+  flow's own databases still have open SI pins, and ``make scan-check`` on
+  them fails at the trace.
+- The flow has not run with the chains. The resizer, the clock tree with the
+  lockup latches as sinks, and hold repair of the shift paths are untried.
+- The lockup hop from vclk into aclk misses setup in the flow constraints, as
+  above. We have not seen whether the flow's repair removes it. An exception
+  in the flow constraints for lockup outputs on functional clocks, with its
+  reason, would take it out of the flow's timing. We have not written one.
+- The floorplan check's scan flops rule takes every latch for a flop without
+  a scan twin. On the stitched copy it gave 8 passed and 1 failed, naming the
+  three lockup latches, so the rule must accept them before the hook lands.
+- The lockup latches will need an ``[[allow]]`` entry (what ``latch``) in
+  the sign-off configuration once the hook is in the flow; it is left out
+  until then, because an entry that matches nothing fails.
+- Sign-off's crossings check has not been run on a stitched netlist.
+- The simulation has zero delay and checks shift only. Shift timing rests on
+  the shift mode's timing, and capture and fault coverage have not been
+  checked.
