@@ -102,4 +102,4 @@ check-floorplan: place
 check-floorplan-bad: place
 	FRL_CHECK_EDITS=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) > $(FLOW_REPORTS)/check_floorplan_bad.txt; \
 	  status=$$?; cat $(FLOW_REPORTS)/check_floorplan_bad.txt; \
-	  test $$status -ne 0 && test "$$(grep -c '^FAIL' $(FLOW_REPORTS)/check_floorplan_bad.txt)" -eq 8
+	  test $$status -ne 0 && test "$$(grep -c '^FAIL' $(FLOW_REPORTS)/check_floorplan_bad.txt)" -eq 9

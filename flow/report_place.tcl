@@ -1,3 +1,9 @@
+# SUPPLY CONNECTIONS
+# Buffers that repair adds during placement come in without supply
+# connections, so the stored rules are applied again before the database is
+# written.
+global_connect
+
 # PLACEMENT SUMMARY
 # Setup and hold per clock with ideal clocks, both corners, and the area
 # figures for the run table.

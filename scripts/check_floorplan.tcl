@@ -372,6 +372,37 @@ check routing_layers {
     "signals up to $top_signal_layer, supply pins on $supply_pin_layer" : [join [lrange $problems 0 4] "; "]}]
 }
 
+# SUPPLIES
+# Every placed cell and macro has its supply pins on VDD and VSS, and both nets
+# carry the grid's special wires.
+check supplies {
+  set problems {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { $type != "POWER" && $type != "GROUND" } {
+        continue
+      }
+      set net [$iterm getNet]
+      set expected [expr {$type == "POWER" ? "VDD" : "VSS"}]
+      if { $net == "NULL" || [$net getName] != $expected } {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not on $expected"
+      }
+    }
+  }
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [llength [$net getSWires]] == 0 } {
+      lappend problems "$name has no grid wires"
+    }
+  }
+  result supplies [expr {$problems == {}}] [expr {$problems == {} ? \
+    "$cells instances with supply pins on VDD and VSS, both nets gridded" : \
+    "[llength $problems] problems: [join [lrange $problems 0 4] "; "]"}]
+}
+
 # KEPT M7 TRACKS
 # Every third M7 track from the die's west edge has a die-high obstruction, and
 # no supply shape comes within spacing of one.

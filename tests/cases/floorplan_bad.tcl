@@ -45,3 +45,16 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# one cell off its supply
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] == "POWER" } {
+        $iterm disconnect
+        break
+      }
+    }
+    break
+  }
+}
