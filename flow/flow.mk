@@ -25,12 +25,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ORFS reruns a stage when its inputs change but does not see our hooks. A hook
 # newer than its stage's database removes that database, so the flow restarts
 # there. Synthesis settings in config.mk need 'make flow-clean-synth'.
-FLOW_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_5_place_dp 4_1_cts 5_1_grt
+FLOW_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt
 FLOW_HOOKS.2_1_floorplan       := flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl
 FLOW_HOOKS.2_2_floorplan_macro := flow/macros.tcl flow/pins.tcl
 FLOW_HOOKS.2_4_floorplan_pdn   := flow/m7_tracks.tcl flow/pdn.tcl flow/pdn_landings.tcl
+FLOW_HOOKS.3_3_place_gp        := flow/clock_sources.tcl
 FLOW_HOOKS.3_5_place_dp        := flow/report_place.tcl flow/supply_rc.tcl
-FLOW_HOOKS.4_1_cts             := flow/cts.tcl flow/post_cts.tcl flow/slack_summary.tcl
+FLOW_HOOKS.4_1_cts             := flow/cts.tcl flow/clock_sources.tcl flow/post_cts.tcl flow/slack_summary.tcl
 FLOW_HOOKS.5_1_grt             := flow/global_route.tcl flow/slack_summary.tcl
 
 .PHONY: synth floorplan place cts groute route place-image check-floorplan check-floorplan-bad flow-inputs flow-stale flow-clean-synth
