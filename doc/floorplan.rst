@@ -355,7 +355,21 @@ passed its placement (taps), constrained, exceptions and sdc checks.
      - -15.4
 
 The floorplan check gave 9 passed and 0 failed on these databases, and 1
-passed and 8 failed on the damaged case.
+passed and 8 failed on the damaged case. It has since gained a supplies rule
+(every cell and macro on VDD and VSS, both nets gridded), so the damaged case
+must now fail 9 of 10.
+
+Clock sources
+-------------
+
+Global placement pulls the clock switch and the test muxes toward the logic
+on their selects; in the run above it left the switch 55 um west of the
+``lclk_hi`` and ``lclk_lo`` pins, so the lclk tree would start far from the
+centre of its loads (clock-tree trial ``cts_01``). ``flow/clock_sources.tcl``
+runs after global placement and moves each source group whole to just inside
+the core edge at its pins: the switch to the middle of the south edge, the
+vclk and aclk muxes under their north pins. Detailed placement legalizes
+them. The move left the placed timing within a few picoseconds.
 
 Open points
 -----------
