@@ -80,3 +80,13 @@ cell area without macros (4,962.5 um2) and taps. Each run has its record.
      - not reached
      - not measured
      - ``cts_01.rst``
+   * - place_04
+     - 9c56d81
+     - placement
+     - +150.9 (vclk)
+     - 0.0
+     - -15.7 (vclk, ideal clocks)
+     - not routed
+     - not routed
+     - 3,363
+     - ``place_04.rst``
