@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases
-through it: budgets across boundaries and corners, clock and power plans, and
-the design's own hazards. Each finding below has its failing case, its
+The findings below come from working concrete cases through the plan
+against the requirements: budgets across boundaries and corners, clock and
+power plans, and the design's own hazards. Each finding below has its failing case, its
 severity, the fix now in the plan, and the test or run that covers it. R1 to
-R14 came from the first review and R15 to R18 from a second reading of the
-plan. The last column names the tests and runs that exist; where one does not
+R14 came from the first reading of the plan, R15 to R18 from a second, R19
+from the first floorplan, R20 to R23 from the Murphi models and R24 from the
+testbench. The last column names the tests and runs that exist; where one does not
 exist yet the column says so. Bench runs are named by their ``+test``
 argument.
 
@@ -67,9 +68,10 @@ argument.
        cost 50 ps of insertion.
      - Switch figure measured with zero-delay cells and 50% duty sources;
        duty distortion held by the pulse-width check; no output test mux.
-     - unit switch test on the RTL cell netlist with zero-delay stand-in
-       cells, 1,000 switches each way (minimum phase 750 ps); the run on the
-       synthesized netlist is not written yet
+     - own ``switch-check`` on the synthesized switch with the kit's
+       zero-delay cells, at least 1,000 switches each way at six source
+       pairs with select changes mid-switch: shortest phase 750 ps, longest
+       switch 3.09 ``lclk_lo`` cycles; unit switch test on the RTL
    * - R7
      - medium
      - The platform's two-clock macro models have one clock and OR each
@@ -109,14 +111,15 @@ argument.
        select changed mid-switch re-enabled the first side.
      - Cross-gated enables, status back to aclk, select changed only after
        done.
-     - unit switch test with select changes mid-switch; Murphi rate change
-       model; bench checks that ``STATUS`` never shows both sources
+     - own ``switch-check`` with select changes mid-switch; Murphi rate
+       change model; bench checks that ``STATUS`` never shows both sources
    * - R12
      - medium
      - The switch flops had no usable reset, so an lclk reset stopped
        ``lclk`` and its own synchronizer never released.
      - Switch flops have no reset and settle once the select is known.
-     - bench ``reset_l``; the four-state Icarus run is not written yet
+     - own ``x-check`` (four-state Icarus run: no output unknown after
+       reset, on the RTL and the synthesized netlist); bench ``reset_l``
    * - R13
      - none
      - ``isl_ready`` seemed to miss its budget if insertion counted.

@@ -449,7 +449,7 @@ module training_tb;
         if (event_link_down === 1'b1) link_downs = link_downs + 1;
     end
 
-    // HELPERS
+    // TASKS
     task wait_state;
         input [2:0] want;
         input real  limit;
