@@ -1,5 +1,5 @@
 place_03: placement at full size, every clock met before the tree
-================================================================
+=================================================================
 
 This run is the CI run of commit efcde84 on a clean clone (``bash .ci/run``,
 17 min 56 s in all, of which about 14 min is the flow on 8 threads). It is the
