@@ -21,7 +21,7 @@ check-cases:
 
 # FUNCTION
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench
 
 # FLOW
 include flow/flow.mk

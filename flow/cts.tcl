@@ -6,12 +6,23 @@ set_wire_rc -clock -layer M5
 # CLOCK SOURCES BESIDE THEIR PINS
 # Placement already put them there; this only corrects what later steps moved.
 source [file join [file dirname [info script]] clock_sources.tcl]
+
+# SCAN CHAINS
+# Stitched by location on the placed flops, before the trees, so that the
+# lockup latches become sinks of the trees like the flops.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# DESIGNED TRUNKS
+# lclk and vclk get trunks and taps of our own; ::frl_tree_nets lists the nets
+# under which the builder makes the local trees.
+source [file join [file dirname [info script]] clock_tree.tcl]
 detailed_placement
 
 # MACRO CLOCK PINS
 # The tree builder puts register files on a macro tree of their own, clocked
 # well ahead of the flops that write and read them. Their clock pins leave the
-# clock nets here, and post_cts.tcl joins each to the register tree.
+# tap nets here, and post_cts.tcl joins each to the nearest leaf of its tap's
+# tree. A pin stays where its tap has no other sink.
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -25,6 +36,16 @@ foreach inst [$block getInsts] {
     if { $net == "NULL" } {
       utl::error FLW 951 "Clock pin [$iterm getName] of a macro is unconnected before the tree."
     }
+    set others 0
+    foreach other [$net getITerms] {
+      if { [$other isInputSignal] && ![[$other getInst] isBlock] } {
+        incr others
+      }
+    }
+    if { $others == 0 } {
+      puts "cts: [$iterm getName] stays on [$net getName], which has no other sink"
+      continue
+    }
     lappend ::macro_clock_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
@@ -34,3 +55,10 @@ if { [llength $::macro_clock_pins] == 0 } {
   utl::error FLW 952 "No macro clock pin found before the tree."
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins taken off their clock nets"
+
+# BUILDER ARGUMENTS
+# ORFS reads CTS_ARGS after this hook. Only the listed nets get trees, so the
+# trunks are not buffered again.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [join $::frl_tree_nets " "]]
+puts "cts: builder arguments $::env(CTS_ARGS)"

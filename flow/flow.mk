@@ -31,7 +31,7 @@ FLOW_HOOKS.2_2_floorplan_macro := flow/macros.tcl flow/pins.tcl
 FLOW_HOOKS.2_4_floorplan_pdn   := flow/m7_tracks.tcl flow/pdn.tcl flow/pdn_landings.tcl
 FLOW_HOOKS.3_3_place_gp        := flow/clock_sources.tcl
 FLOW_HOOKS.3_5_place_dp        := flow/report_place.tcl flow/supply_rc.tcl
-FLOW_HOOKS.4_1_cts             := flow/cts.tcl flow/clock_sources.tcl flow/post_cts.tcl flow/slack_summary.tcl
+FLOW_HOOKS.4_1_cts             := flow/cts.tcl flow/clock_sources.tcl flow/scan_stitch.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/slack_summary.tcl
 FLOW_HOOKS.5_1_grt             := flow/global_route.tcl flow/slack_summary.tcl
 
 .PHONY: synth floorplan place cts groute route place-image check-floorplan check-floorplan-bad flow-inputs flow-stale flow-clean-synth

@@ -120,7 +120,15 @@ foreach corner {slow fast} {
 # Hold is repaired at both corners with HOLD_SLACK_MARGIN on top of the
 # register files' own 50 ps hold requirement. Sizing does not mend a tree that
 # misses by hundreds of ps, so the repair is bounded by FRL_REPAIR_ITERATIONS.
-repair_timing_helper -max_iterations $::env(FRL_REPAIR_ITERATIONS)
+# The tree before repair is kept, so that its paths can be read again, and a
+# count of 0 skips the repair for such a reading.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+# Setup is not repaired here: with both corners loaded the generated lclk
+# takes latency from both, and the session reads setup misses of a nanosecond
+# on the PHY outputs that one corner alone does not show (runs/route_01.rst).
+if {$::env(FRL_REPAIR_ITERATIONS) > 0} {
+  repair_timing_helper -hold -max_iterations $::env(FRL_REPAIR_ITERATIONS)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

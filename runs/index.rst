@@ -90,3 +90,13 @@ cell area without macros (4,962.5 um2) and taps. Each run has its record.
      - not routed
      - 3,363
      - ``place_04.rst``
+   * - cts_02
+     - this row's commit
+     - tree, before repair
+     - -139.9 (isl_ready, full, one corner)
+     - not summed
+     - -425.2 (scan_clk, shift, SS)
+     - not routed
+     - not routed
+     - not measured
+     - ``cts_02.rst``

@@ -35,11 +35,11 @@ row says so.
 | bench `lost_pixels`, `lane_bubbles` (4K120 at 4x12) | 0, 0 | 0, 0 |
 | mid-line fallback 4x12 to 3x6 at 4K30 | no pixel lost | none lost |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 |
-| coverage (from RTL freeze) | 90% of lines and branches | 99.7% lines, 99.0% branches (`signoff --only coverage` at commit 2a83f5f, not yet in CI) |
+| coverage (from RTL freeze) | 90% of lines and branches | 99.7% lines, 99.0% branches (`signoff --only coverage` at commit 2a83f5f; `make bench` in CI now runs it) |
 | switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles (`make switch-check`) |
 | four-state run after reset | no control output unknown | none unknown (`make x-check`) |
 | Gray pointer buses | 841.75 ps delay, 150 ps skew | 75.5 ps, 17.3 ps at placement before the tree (`make gray-skew-check`) |
-| clock skew, insertion | 80 ps; 350 ps (400 ps `lclk`) | not measured yet (no tree) |
+| clock skew, insertion | 80 ps; 350 ps (400 ps `lclk`) | first designed trunk, before repair, SS, placement parasitics: `lclk` 313.8 ps skew, 597.4 ps latest arrival; `vclk` 183.3, 357.8; `aclk` 55.8, 211.8 (`runs/cts_02.rst`, misses) |
 | setup and hold in every mode after routing | met | not run yet |
 
 ## Closed and open
@@ -59,18 +59,17 @@ Closed:
 
 Open:
 
-- Scan stitching in the flow: the hook and the shift simulation pass on a
-  copy of the placed database, but the vclk-to-aclk lockup hop misses setup
-  by 144.5 ps in the flow constraints (`doc/floorplan.rst`, Scan).
-- Clock trees: the first trial (`runs/cts_01.rst`) reached 910 ps of `lclk`
-  insertion and 475 ps of skew, and the PHY outputs missed by 1.19 ns; the
-  clock sources now sit at their pins, and `lclk` needs a designed tree.
+- Scan stitching runs in the tree stage (`flow/scan_stitch.tcl`, 8 chains);
+  the shift simulation has not yet run on a routed database.
+- Clock trees: `flow/clock_tree.tcl` builds H-tree trunks for `lclk` and
+  `vclk`; its first run (`runs/cts_02.rst`) misses skew and insertion, and
+  its gate rule has changed since without a run.
 - Hold repair, routing, GDS and `signoff run` in every mode;
-  `signoff/pending` will list the misses of that run.
+  `signoff/pending` will list the misses of that run. `isl_ready` misses
+  setup by 139.9 ps after the tree (`runs/cts_02.rst`).
 - The static IR drop, over the limit in the placement estimate.
-- Clock skew and insertion (the check exists and waits for the tree), and
-  the Gray bus skew again on the routed database.
-- Coverage in CI and the RTL freeze.
+- The Gray bus skew again on the routed database.
+- The RTL freeze.
 
 ## Use
 
@@ -80,7 +79,7 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, bench and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case |
+| `make ci` | the test command: model self-test and case check, bench, coverage and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case |
 | `make bench` | `signoff run --only lock,design,bench,mutants` |
 | `make report-modes` | setup WNS per clock in each mode on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow` |
