@@ -91,7 +91,7 @@ cell area without macros (4,962.5 um2) and taps. Each run has its record.
      - 3,363
      - ``place_04.rst``
    * - cts_02
-     - this row's commit
+     - f031e29
      - tree, before repair
      - -139.9 (isl_ready, full, one corner)
      - not summed
