@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/frl_tx.toml
 
-.PHONY: all ci own-ci bench early cases model-selftest check-cases report-modes clean
+.PHONY: all ci own-ci bench early cases model-selftest check-cases report-modes clean signoff signoff-run own-signoff
 
 all: place
 
@@ -29,11 +29,35 @@ include flow/flow.mk
 # OWN CHECKS
 include scripts/own.mk
 
-# SCAN SHIFT SIMULATION (on a stitched database, not yet in the flow)
+# SCAN SHIFT SIMULATION (on the routed database by default; chains are stitched in the tree stage)
 include flow/scan.mk
 
 # PROTOCOL MODELS (outside CI)
 -include model/murphi/model.mk
+
+# SIGN-OFF
+# Rebuilds every stage that is stale up to the GDS, runs the whole sign-off in
+# every mode with its figures recorded, and then the own checks on the routed
+# database with the parasitics that the sign-off run extracted. Every own check
+# runs even when an earlier one fails; the target fails if any of them does.
+SIGNOFF_OUT  := $(BUILD)/signoff/frl_tx
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/slow.spef
+SIGNOFF_OWN  := switch-check x-check slvt-check gray-skew-check clock-check scan-check utilization-check
+SIGNOFF_OWN_SETTINGS := X_NETLIST=$(abspath $(FLOW_RESULTS))/6_final.v SLVT_DESIGN=$(FINAL_ODB) \
+	GRAY_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)
+
+signoff: final
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory own-signoff
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --record -j $(FLOW_CORES) --out $(SIGNOFF_OUT)
+
+own-signoff:
+	@status=0; for check in $(SIGNOFF_OWN); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_OWN_SETTINGS) || { status=1; echo "MISS $$check"; }; \
+	done; exit $$status
 
 # CI
 early: place

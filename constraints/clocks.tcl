@@ -37,8 +37,18 @@ set switch_output [get_pins -of_objects $switch_or -filter "direction == output"
 # lclk is declared on the output of the switch's OR cell, with the source that this mode runs from as its
 # master. OpenSTA carries no other clock past the pin of a generated clock, so lclk alone reaches the lclk
 # registers, and the PHY outputs and every lclk register are timed at that source's period.
-create_generated_clock -name lclk -source [get_ports $link_source] -master_clock $link_source \
-    -divide_by 1 -combinational $switch_output
+#
+# The flow's session, once the tree is built, holds both corners at once, and there a generated clock's
+# latency up to its pin takes the slow corner's delay at the fast corner too: hold at the fast corner then
+# read -54 ns of TNS on the tree database where a clock of its own at the switch output reads -13 ns
+# (runs/route_01.rst). So in the flow only, after the tree, lclk is a clock of its own at that pin, at the same
+# period; phy.tcl makes up the switch's delay that its PHY outputs then no longer see.
+if {$timing_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_clock -name lclk -period [dict get {lclk_hi 1500 lclk_lo 3000} $link_source] $switch_output
+} else {
+    create_generated_clock -name lclk -source [get_ports $link_source] -master_clock $link_source \
+        -divide_by 1 -combinational $switch_output
+}
 set_clock_uncertainty -setup [dict get {lclk_hi 45 lclk_lo 90} $link_source] [get_clocks lclk]
 set_clock_uncertainty -hold 8 [get_clocks lclk]
 

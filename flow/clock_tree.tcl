@@ -254,6 +254,7 @@ proc frl_tree::build {prefix root_net} {
     }
     [$gate findITerm CLK] connect $feed
     lappend gate_nets [$gated getName]
+    lappend ::frl_balance_groups [list $prefix [$gate getName] CLK]
     lappend report [format "clock_tree: %s gate %s on level %d, %d sinks, moved to %.1f %.1f um" $prefix \
       [$gate getName] [lindex $best 0] [llength $gated_sinks] [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]]
   }
@@ -275,6 +276,7 @@ proc frl_tree::build {prefix root_net} {
       continue
     }
     lappend tap_nets $name
+    lappend ::frl_balance_groups [list $prefix [[[driver $net] getInst] getName] A]
   }
   lappend report [format "clock_tree: %s %d empty taps removed" $prefix $removed]
   lassign $region x0 y0 x1 y1
@@ -297,6 +299,7 @@ proc frl_tree::net_of_output {inst_name} {
 }
 
 set ::frl_tree_nets {}
+set ::frl_balance_groups {}
 set frl_tree::report {}
 lappend ::frl_tree_nets {*}[frl_tree::build lclk_trunk [frl_tree::net_of_output u_clock_switch.u_output]]
 lappend ::frl_tree_nets {*}[frl_tree::build vclk_trunk [frl_tree::net_of_output u_vclk_mux.u_mux]]

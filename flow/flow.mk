@@ -10,31 +10,40 @@ FLOW_SDC      := $(FLOW_WORK)/frl_tx_flow.sdc
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB       := $(FLOW_RESULTS)/4_cts.odb
+FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
 # The platform sets DONT_USE_CELLS after the design config is read, so our list
 # goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Global route settings stand here rather than in flow/config.mk, which is a
+# hook of the floorplan stage: the stock repair after global routing is
+# replaced by flow/pre_global_route.tcl.
+FLOW_ROUTE := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(FLOW_ROUTE)
 
 # STAGE HOOKS
 # ORFS reruns a stage when its inputs change but does not see our hooks. A hook
 # newer than its stage's database removes that database, so the flow restarts
 # there. Synthesis settings in config.mk need 'make flow-clean-synth'.
 FLOW_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt
-FLOW_HOOKS.2_1_floorplan       := flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl
+FLOW_HOOKS.2_1_floorplan       := flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_HOOKS.2_2_floorplan_macro := flow/macros.tcl flow/pins.tcl
 FLOW_HOOKS.2_4_floorplan_pdn   := flow/m7_tracks.tcl flow/pdn.tcl flow/pdn_landings.tcl
 FLOW_HOOKS.3_3_place_gp        := flow/clock_sources.tcl
 FLOW_HOOKS.3_5_place_dp        := flow/report_place.tcl flow/supply_rc.tcl
-FLOW_HOOKS.4_1_cts             := flow/cts.tcl flow/clock_sources.tcl flow/scan_stitch.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/slack_summary.tcl
-FLOW_HOOKS.5_1_grt             := flow/global_route.tcl flow/slack_summary.tcl
+FLOW_HOOKS.4_1_cts             := flow/cts.tcl flow/clock_sources.tcl flow/scan_stitch.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/slack_summary.tcl
+FLOW_HOOKS.5_1_grt             := flow/pre_global_route.tcl flow/global_route.tcl flow/slack_summary.tcl
 
-.PHONY: synth floorplan place cts groute route place-image check-floorplan check-floorplan-bad flow-inputs flow-stale flow-clean-synth
+.PHONY: synth floorplan place cts groute route final place-image check-floorplan check-floorplan-bad flow-inputs flow-stale flow-clean-synth
 
 # INPUT DATES
 # Stages rerun on content, not dates: inputs unchanged since the last good run
@@ -54,7 +63,10 @@ flow-stale: flow-inputs
 	    fi; \
 	  done;)
 
-$(FLOW_SDC): constraints/frl_tx_flow.sdc $(wildcard constraints/*.tcl)
+# The flow SDC is a one-line file that sources constraints/frl_tx_flow.sdc, so
+# it is written only when missing: synthesis does not read the constraints,
+# and a change to them reruns the flow from the floorplan (FLOW_HOOKS below).
+$(FLOW_SDC):
 	mkdir -p $(dir $@)
 	echo "source $(CURDIR)/constraints/frl_tx_flow.sdc" > $@
 
@@ -84,6 +96,11 @@ groute: flow-stale $(FLOW_SDC)
 
 route: flow-stale $(FLOW_SDC)
 	$(ORFS) route
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+
+# Fill, final report and GDS
+final: flow-stale $(FLOW_SDC)
+	$(ORFS) finish
 	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
 
 place-image: place

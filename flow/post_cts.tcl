@@ -1,7 +1,8 @@
 # MACRO CLOCK PINS
-# Each register file clock pin joins the leaf net, of the tree below its old
-# clock net, whose driver stands nearest to the pin. Only nets reached through
-# buffers and inverters count, so no macro hangs behind a lane's clock gate.
+# Each register file clock pin joins the tree below its old clock net at the
+# leaf whose driver stands nearest to the pin, through a copy of that driver
+# beside the pin. Only nets reached through buffers and inverters count, so no
+# macro hangs behind a lane's clock gate.
 set block [ord::get_db_block]
 
 proc is_tree_cell { inst } {
@@ -80,10 +81,34 @@ foreach entry $::macro_clock_pins {
   if { $best == "NULL" } {
     utl::error FLW 954 "No leaf of $root_name for [$pin getName]."
   }
-  $pin connect $best
+  # The pin gets a buffer of its own beside it, fed from the net that feeds
+  # the leaf's driver: a register file's clock pin and its wire would load a
+  # shared leaf net with tens of fF and make its flops and the pin late.
+  set leaf_driver [[net_driver $best] getInst]
+  set feed "NULL"
+  foreach input [$leaf_driver getITerms] {
+    if { [$input isInputSignal] } {
+      set feed [$input getNet]
+    }
+  }
+  if { $feed == "NULL" || ![is_tree_cell $leaf_driver] } {
+    $pin connect $best
+    puts [format "cts: %s on %s, driver %.1f um away" [$pin getName] [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+  } else {
+    set name "frl_macro_clock_$joined"
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts [format "cts: %s on its own %s beside it, fed from %s" [$pin getName] \
+      [[$leaf_driver getMaster] getName] [$feed getName]]
+  }
   incr joined
-  puts [format "cts: %s on %s, driver %.1f um away" [$pin getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
 }
 puts "cts: $joined macro clock pins joined to the register tree"
 
@@ -91,9 +116,21 @@ puts "cts: $joined macro clock pins joined to the register tree"
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now, so the flow SDC is read again. Clocks made after its first
 # at_mean_arrival are not yet propagated.
+# The stage began with the SDC that placement wrote, and reading ours on top
+# of it leaves that one's clocks and delays in force beside ours: setup then
+# read -901.6 ps where a session with ours alone reads -245.0 ps on the same
+# database (runs/cts_03.rst). The timer's constraints are cleared first.
+sta::clear_sta
 set ::clock_tree_built 1
 source $::env(FRL_FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# GROUP BALANCE
+# Early tap and gate groups of lclk and vclk get delay buffers in front of
+# their heads (flow/clock_balance.tcl); the new buffers are then legalized.
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
 estimate_parasitics -placement
 
 # TREE REPORT
@@ -123,11 +160,16 @@ foreach corner {slow fast} {
 # The tree before repair is kept, so that its paths can be read again, and a
 # count of 0 skips the repair for such a reading.
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-# Setup is not repaired here: with both corners loaded the generated lclk
-# takes latency from both, and the session reads setup misses of a nanosecond
-# on the PHY outputs that one corner alone does not show (runs/route_01.rst).
+# Setup first, then hold with at most 15% of the design's instances in
+# buffers. Reaching that bound stops repair_timing with RSZ-0060; the stage
+# then goes on with what was repaired, and the summary shows what is left.
 if {$::env(FRL_REPAIR_ITERATIONS) > 0} {
-  repair_timing_helper -hold -max_iterations $::env(FRL_REPAIR_ITERATIONS)
+  if {[catch {repair_timing_helper -setup -max_iterations $::env(FRL_REPAIR_ITERATIONS)} message]} {
+    puts "post_cts: setup repair stopped: $message"
+  }
+  if {[catch {repair_timing_helper -hold -max_iterations $::env(FRL_REPAIR_ITERATIONS) -max_buffer_percent 15} message]} {
+    puts "post_cts: hold repair stopped: $message"
+  }
 }
 detailed_placement
 check_placement -verbose

@@ -69,5 +69,13 @@ PHY outputs on ``lclk_hi`` for the same database, where one corner alone reads
 stopped. ``flow/post_cts.tcl`` now repairs hold only after the tree; setup
 repair is left to a one-corner session.
 
+Correction (found with ``cts_03``): the per-mode figures above were read by
+a scratch script that read each mode SDC before it propagated the clocks, so
+``at_mean_arrival`` fell back to ``-clock`` without a reference pin and every
+port budget counted from the ideal edge. Read again on the same kind of
+database with ``::clock_tree_built`` set before the SDC, ``isl_ready`` meets
+setup and the input hold misses on ``aclk`` and ``vclk`` shrink to about
+-30 ps; see ``cts_03.rst``.
+
 Open: the tree balance (gates, taps of 0 to 560 sinks), hold repair at both
 corners, ``isl_ready``, global and detailed routing, GDS and the sign-off run.

@@ -1,0 +1,174 @@
+# CLOCK GROUP BALANCE
+# Sourced by flow/post_cts.tcl once the builder has made the local trees and
+# the clocks are propagated. Every tap of the lclk and vclk trunks, and every
+# clock gate fed from them, heads a group: the sinks that its local tree
+# reaches. The trunk gives each group the same path to its head, but the local
+# trees differ in depth and load, and a gate adds its own delay, so the groups'
+# arrivals spread. The groups that come early get delay buffers in front of
+# their head until the middle of their arrivals meets that of the latest
+# group. Only the slow corner's late arrival is read (the session's
+# arrival_max_rise); the run record reads both corners afterwards.
+#
+# ::frl_balance_groups (from flow/clock_tree.tcl) lists {domain head pin}, the
+# head's clock input as instance and pin names.
+
+namespace eval frl_balance {
+  variable block [ord::get_db_block]
+  variable db [ord::get_db]
+  variable delay_master BUFx2_ASAP7_75t_L
+  variable rounds 12
+  # ps: a group gets one more buffer while the middle of its arrivals is early
+  # by more than half this step, about one BUFx2 at the slow corner
+  variable step 20.0
+  variable report {}
+}
+
+proc frl_balance::is_tree_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set name [$master getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match CKINV* $name]}]
+}
+
+# Input pins of the sinks below net, through buffers and inverters only.
+proc frl_balance::sinks_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc frl_balance::arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {$pin == ""} {
+    utl::error FLW 971 "Clock balance: no timing pin $name."
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# Earliest, latest and middle arrival of a group, in ps.
+proc frl_balance::spread {head_iterm} {
+  set inst [$head_iterm getInst]
+  set arrivals {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+      foreach sink [sinks_below [$output getNet]] {
+        set value [arrival $sink]
+        if {$value != ""} {
+          lappend arrivals $value
+        }
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  return [list $low $high [expr {($low + $high) / 2.0}] [llength $arrivals]]
+}
+
+# One delay buffer between the head's clock input and the net that feeds it.
+proc frl_balance::pad {head_iterm index} {
+  variable block
+  variable db
+  variable delay_master
+  set master [$db findMaster $delay_master]
+  set feed [$head_iterm getNet]
+  set inst [$head_iterm getInst]
+  set name "frl_balance_${index}"
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  $head_iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $head_iterm connect $net
+}
+
+proc frl_balance::run {} {
+  variable block
+  variable rounds
+  variable report
+  variable step
+  set heads [dict create]
+  foreach entry $::frl_balance_groups {
+    lassign $entry domain inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      utl::error FLW 972 "Clock balance: no group head $inst_name."
+    }
+    dict lappend heads $domain [$inst findITerm $pin_name]
+  }
+  set index 0
+  dict for {domain iterms} $heads {
+    for {set round 0} {$round <= $rounds} {incr round} {
+      estimate_parasitics -placement
+      set spreads {}
+      foreach iterm $iterms {
+        lappend spreads [spread $iterm]
+      }
+      # The target is the latest middle before any buffer goes in, so that a
+      # group that overshoots by part of a buffer does not move it.
+      if {$round == 0} {
+        set target [tcl::mathfunc::max {*}[lmap figures $spreads {
+          expr {$figures == "" ? -1e9 : [lindex $figures 2]}}]]
+      }
+      set low [tcl::mathfunc::min {*}[lmap figures $spreads {lindex $figures 0}]]
+      set high [tcl::mathfunc::max {*}[lmap figures $spreads {lindex $figures 1}]]
+      lappend report [format "clock_balance: %s round %d, %d groups, arrivals %.1f to %.1f ps, target middle %.1f ps" \
+        $domain $round [llength $iterms] $low $high $target]
+      if {$round == $rounds} {
+        break
+      }
+      # A buffer goes in where the group is early by more than half a buffer.
+      set padded 0
+      foreach iterm $iterms figures $spreads {
+        if {$figures == ""} {
+          continue
+        }
+        if {$target - [lindex $figures 2] > $step / 2.0} {
+          pad $iterm [incr index]
+          incr padded
+        }
+      }
+      if {$padded == 0} {
+        break
+      }
+    }
+  }
+  lappend report "clock_balance: $index delay buffers"
+}
+
+frl_balance::run
+foreach line $frl_balance::report {
+  puts $line
+}
