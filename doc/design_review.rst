@@ -79,7 +79,9 @@ argument.
      - Own models with the LEF's pins, masked writes and unknown data on a
        same-word collision.
      - own models; unit test ``regfile_tb`` fails on a model that ORs writes;
-       sign-off ``macros`` check not run yet
+       sign-off ``macros`` check on the routed run ``route_01``: the models,
+       Liberty and LEF agree on every pin of both register files (11 of 11
+       items)
    * - R8
      - high
      - An aclk reset alone at 4x10 reset ``phy_rate`` and the select, so the
@@ -119,13 +121,18 @@ argument.
        ``lclk`` and its own synchronizer never released.
      - Switch flops have no reset and settle once the select is known.
      - own ``x-check`` (four-state Icarus run: no output unknown after
-       reset, on the RTL and the synthesized netlist); bench ``reset_l``
+       reset, on the RTL and the synthesized netlist); bench ``reset_l``; on
+       the final netlist of ``route_01`` the run fails: ``scan_out`` is
+       unknown after reset, since each chain ends on a flop without reset
+       (``signoff/pending``)
    * - R13
      - none
      - ``isl_ready`` seemed to miss its budget if insertion counted.
      - Fabric budgets count from the mean register clock arrival.
-     - ``signoff --early`` sdc check on the placed database; slack on the
-       ``isl_*`` ports not run yet (no routed database)
+     - ``signoff --early`` sdc check on the placed database; sign-off slack on
+       the routed run ``route_01``: ``isl_ready`` meets its output budget with
+       +165.2 ps in ``fallback`` at SS and +246.1 ps in ``full`` at TT, and no
+       ``isl_*`` port is among the output setup misses (there are none)
    * - R14
      - medium
      - With the aclk column inside the macro row, the row fitted only at

@@ -168,7 +168,66 @@ proc frl_balance::run {} {
   lappend report "clock_balance: $index delay buffers"
 }
 
+# SCAN CLOCK ENTRIES
+# In shift, scan_clk reaches the vclk and aclk registers through their test
+# muxes and the lclk registers through the clock switch's test muxes, and it
+# is one clock there, held to the same skew as any other. The entry whose
+# registers see it first gets delay buffers on its scan_clk input until the
+# mean arrivals of the three domains meet. The flow's session holds the flow
+# SDC, in which scan_clk stops at the switch output, so the arrivals are read
+# by flow/scan_clock_means.tcl in a session of its own, at the slow corner with
+# the shift mode SDC, on a copy of the database.
+proc frl_balance::scan_means {} {
+  set copy $::env(RESULTS_DIR)/4_1_cts_scan.odb
+  write_db $copy
+  set output [exec env FRL_ODB=$copy openroad -no_init -no_splash -threads 1 -exit $::frl_scan_means_script 2>@1]
+  set means [dict create]
+  foreach line [split $output \n] {
+    if {[regexp {^MEAN (\S+) ([-0-9.]+)$} $line -> domain value]} {
+      dict set means $domain $value
+    }
+  }
+  if {[dict size $means] != 3} {
+    utl::error FLW 973 "Scan clock balance: no mean arrival for every domain:\n$output"
+  }
+  file delete $copy
+  return $means
+}
+
+proc frl_balance::scan_clk {} {
+  variable report
+  variable step
+  set entries [dict create \
+    vclk {u_vclk_mux.u_mux/B1} \
+    aclk {u_aclk_mux.u_mux/B1} \
+    lclk {u_clock_switch.u_hi_test_mux/B1 u_clock_switch.u_lo_test_mux/B1}]
+  set index 0
+  for {set round 0} {$round < 3} {incr round} {
+    set means [scan_means]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    lappend report "clock_balance: scan_clk round $round, mean arrivals [join [lmap {d m} $means {format {%s %.1f} $d $m}] {, }] ps"
+    set padded 0
+    dict for {domain mean} $means {
+      set count [expr {int(round(($target - $mean) / $step))}]
+      for {set k 0} {$k < $count} {incr k} {
+        foreach pin_name [dict get $entries $domain] {
+          lassign [split $pin_name /] inst_name pin
+          pad [[[ord::get_db_block] findInst $inst_name] findITerm $pin] scan_[incr index]
+        }
+        incr padded
+      }
+    }
+    if {$padded == 0} {
+      break
+    }
+  }
+  lappend report "clock_balance: scan_clk $index delay buffers"
+  estimate_parasitics -placement
+}
+
+set ::frl_scan_means_script [file join [file dirname [info script]] scan_clock_means.tcl]
 frl_balance::run
+frl_balance::scan_clk
 foreach line $frl_balance::report {
   puts $line
 }

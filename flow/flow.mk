@@ -21,7 +21,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Global route settings stand here rather than in flow/config.mk, which is a
 # hook of the floorplan stage: the stock repair after global routing is
 # replaced by flow/pre_global_route.tcl.
-FLOW_ROUTE := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl
+# The stock metrics report after global routing had not ended after 9 minutes
+# (an input gates a clock ahead of its -reference_pin, so report_checks -from
+# does not end); flow/slack_summary.tcl reports the slack of each stage instead.
+FLOW_ROUTE := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl \
+	SKIP_REPORT_METRICS=1
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -43,7 +47,7 @@ FLOW_HOOKS.3_5_place_dp        := flow/report_place.tcl flow/supply_rc.tcl
 FLOW_HOOKS.4_1_cts             := flow/cts.tcl flow/clock_sources.tcl flow/scan_stitch.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/slack_summary.tcl
 FLOW_HOOKS.5_1_grt             := flow/pre_global_route.tcl flow/global_route.tcl flow/slack_summary.tcl
 
-.PHONY: synth floorplan place cts groute route final place-image check-floorplan check-floorplan-bad flow-inputs flow-stale flow-clean-synth
+.PHONY: synth floorplan place cts groute route final place-image final-image check-floorplan check-floorplan-bad flow-inputs flow-stale flow-clean-synth
 
 # INPUT DATES
 # Stages rerun on content, not dates: inputs unchanged since the last good run
@@ -106,6 +110,12 @@ final: flow-stale $(FLOW_SDC)
 place-image: place
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FRL_ODB=$(PLACED_ODB) \
 	  FRL_IMAGE=$(FLOW_WORK)/frl_tx_placed.png \
+	  openroad -no_init -exit $(CURDIR)/flow/place_image.tcl
+
+# The routed layout, drawn from the final database as it stands.
+final-image:
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FRL_ODB=$(FINAL_ODB) \
+	  FRL_IMAGE=$(FLOW_WORK)/frl_tx_final.png \
 	  openroad -no_init -exit $(CURDIR)/flow/place_image.tcl
 
 # FLOORPLAN CHECK

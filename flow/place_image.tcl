@@ -1,4 +1,4 @@
-# PLACED LAYOUT PICTURE
+# LAYOUT PICTURE (placed or routed database)
 # save_image draws nothing until the window exists, so it runs inside gui::show.
 read_db $::env(FRL_ODB)
 gui::show {

@@ -5,7 +5,8 @@ One row per run that decided something, newest last. The first four ran
 on the working tree before the flow was committed, with the RTL of the commit
 before it. Timing is at the slow
 corner with ideal clocks before the tree, from the flow SDC; area is standard
-cell area without macros (4,962.5 um2) and taps. Each run has its record.
+cell area without macros (4,962.5 um2) and taps; from cts_02 on, each
+figure says in brackets where it was read. Each run has its record.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,23 @@ cell area without macros (4,962.5 um2) and taps. Each run has its record.
      - not routed
      - not measured
      - ``cts_02.rst``
+   * - cts_03
+     - 6ebe013 and the commit of ``route_01``
+     - tree and repair
+     - +16.5 (flow session, both corners)
+     - 0.0
+     - -158.7 (``scan_clk``, flow session)
+     - not routed
+     - not routed
+     - not measured
+     - ``cts_03.rst``
+   * - route_01
+     - 6ebe013 and the commit of this row
+     - GDS and ``signoff run``: OPEN
+     - +6.1 (``full``, SS, sign-off)
+     - 0.0
+     - -199.4 (``full``, SS, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,811
+     - ``route_01.rst``

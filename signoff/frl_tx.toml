@@ -103,15 +103,37 @@ reason = "control word held on aclk from the request toggle until the acknowledg
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_switch.u_hi_enable", "u_clock_switch.u_lo_enable"]
-to = ["u_training.u_on_hi_sync.first_stage*", "u_training.u_on_lo_sync.first_stage*", "u_on_lo_sync.first_stage*"]
-reason = "clock switch enables returned as status to aclk, and the low side's enable to lclk for the reset release"
+from = ["u_clock_switch.u_hi_enable"]
+to = ["u_training.u_on_hi_sync.first_stage*"]
+reason = "the clock switch's high side enable returned as status to aclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.u_lo_enable"]
+to = ["u_training.u_on_lo_sync.first_stage*"]
+reason = "the clock switch's low side enable returned as status to aclk; its path to the lclk reset release (u_on_lo_sync) is timed as synchronous in fallback, where lclk comes from lclk_lo"
 
 [[crossing]]
 scheme = "other"
 from = ["u_training.sel_hi*", "u_clock_switch.u_hi_sync", "u_clock_switch.u_hi_enable", "u_clock_switch.u_lo_sync", "u_clock_switch.u_lo_enable"]
 to = ["u_clock_switch.u_hi_sync", "u_clock_switch.u_lo_sync"]
 reason = "glitch-free clock switch: each side's first flop samples the aclk select gated by both flops of the other side, so it is no plain synchronizer, and its behaviour is left to the switch simulation of 1,000 switches each way"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that flow/scan_stitch.tcl puts where a scan chain passes from one clock tree to another; they pass data only in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]"]
+reason = "registers are 32-bit words at word addresses, so the byte address bits are not decoded; no register field lies in write data bits 15 to 13"
 
 # SCAN AND TEST INPUTS
 [[inserted]]

@@ -1,0 +1,86 @@
+# SCAN CLOCK MEAN ARRIVALS
+# Run by flow/clock_balance.tcl in a session of its own on FRL_ODB: the slow
+# corner, the shift mode SDC read after the tree, placement parasitics with the
+# tree stage's clock wire setting. Prints 'MEAN domain ps' for the registers
+# under the vclk and aclk test muxes and under the clock switch's output.
+set root [file dirname [file dirname [file normalize [info script]]]]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2*.lib*]
+if {[llength $libs] != 15} {
+  puts "ERROR found [llength $libs] of the 15 SS libraries"
+  exit 1
+}
+foreach lib [concat $libs $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib] {
+  read_liberty $lib
+}
+read_db $::env(FRL_ODB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+source $root/constraints/frl_tx_shift.sdc
+# The clock switch's gates have test_mode on their SE pins, and OpenSTA passes
+# no rising edge through a gate whose SE is held at 1, so test_mode is let go
+# here; only scan_clk is defined, so the test muxes pass nothing else.
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+proc is_tree_cell {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {![[$inst getMaster] isBlock] && [regexp {^(BUF|INV|HB|ICG)} $name]}]
+}
+
+# Clock pins of the sinks under an instance's output, through buffers,
+# inverters and clock gates (their clock input only).
+proc sinks_under {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set found {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_tree_cell $load]} {
+        if {[string match ICG* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] != "CLK"} {
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+lassign [::clock_arrival::measure scan_clk] name pins means
+foreach {domain inst_name} {vclk u_vclk_mux.u_mux aclk u_aclk_mux.u_mux lclk u_clock_switch.u_output} {
+  set sum 0.0
+  set count 0
+  foreach pin_name [sinks_under $inst_name] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin != "" && [dict exists $pins $pin]} {
+      set sum [expr {$sum + [lindex [dict values [dict get $pins $pin]] 0]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts "ERROR no scan_clk arrival under $inst_name"
+    exit 1
+  }
+  puts [format "MEAN %s %.1f" $domain [expr {[sta::time_sta_ui [expr {$sum / $count}]]}]]
+}

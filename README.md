@@ -10,37 +10,46 @@ rate down from 4x12 to 3x3 Gbps on failure, switching the link clock without a
 glitch while the video FIFO keeps filling. The block, `frl_tx`, is hardened
 flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![placed frl_tx](runs/images/place_04.png)
+![routed frl_tx](runs/images/route_01.png)
 
 ## Status
 
-The block is not signed off. The specification, RTL, testbench, reference
-and protocol models, constraints for the three modes and the flow through
-placement are done; scan stitching, clock trees, routing, GDS and the full
-sign-off run are open. Figures below come from commit 9c56d81 (CI run on a
-clean clone, 20 min 21 s, run record `runs/place_04.rst`), except where the
-row says so.
+The block is not signed off. The first full pass ran from synthesis to GDS
+and through `signoff run` in `full`, `fallback` and `shift`: the verdict is
+**SIGNOFF OPEN**, 24 checks passed and `rtl`, `slack`, `electrical` and
+`constrained` open, each failing item listed in `signoff/pending` with its
+figure. Figures below come from the flow and sign-off of commit 6ebe013 with
+the clock balance, sign-off configuration and records of the commit that
+adds `runs/route_01.rst` (run records `runs/cts_03.rst` and
+`runs/route_01.rst`), except where a row says otherwise.
+
+**RTL freeze**: the RTL is frozen as of commit efcde84, the last commit that
+changed `rtl/` or `design.json`; the reports of the first full pass call for
+no RTL change yet (the `rtl` check's packer registers in `signoff/pending`
+may). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 | target | specification | measured |
 |---|---|---|
-| `vclk` setup WNS at placement, SS, ideal clocks | no worse than -42 ps | +150.9 ps |
-| `lclk` setup WNS at placement, `full` / `fallback` | no worse than -75 ps in `full` | +464.1 / +1149.1 ps |
-| `aclk`, `scan_clk` setup WNS at placement | met | +440.5 ps, +4413.5 ps (`shift`) |
-| hold WNS at placement, ideal clocks | met after repair | -15.7 ps (repair comes after the tree) |
-| starting utilization | 53% | 53.12% |
-| outline | 1.6:1 | 163.296 by 102.060 um die, 158.976 by 97.740 um core |
-| cells at synthesis, `PACK_WIDTH` 256 | about 50,000 (estimate) | 19,794 |
-| SLVT share of cells | at most 35% | 7.04% |
-| static IR drop | 2.5% per rail | 3.78% VDD, 2.66% VSS, placement estimate with default activity (open) |
+| setup, every mode and corner after routing | met | met; worst +6.1 ps (`full` and `fallback`, SS, a lockup latch path), TNS 0 |
+| hold, every mode and corner after routing | met | missed: `full` -199.4 ps SS / -155.8 TT / -134.9 FF; `fallback` -46.0 / -44.1 / -44.1; `shift` -78.7 / -48.9 / -42.5 (hold TNS -0.60 to -1.13 ns) |
+| clock skew | 80 ps | own `clock-check`, SS, extracted, `full`: `aclk` 34.0 ps, `lclk` 39.6 ps, `vclk` 141.1 ps (figure in doubt, see `signoff/pending`); `shift` up to 100.9 ps |
+| clock insertion | 350 ps; 400 ps `lclk` | `aclk` 196.3 ps, `lclk` 430.3 ps, `vclk` 430.1 ps (`full`); up to 559.6 ps under `scan_clk` in `shift` |
+| static IR drop | 2.5% per rail | 1.39% VDD, 1.08% VSS (sign-off, bench workload) |
+| DRC, LVS | clean | 0 DRC on the 38 windows the deck ran; 0 shorts, 0 opens, 0 unlabelled ports (no LVS deck in the kit: metal traced to pins) |
+| routing | no overflow; signals to M7, M8 and M9 power | 0 overflow, 0 detailed route violations; signals up to M7, supply pins on M9 |
+| outline | 1.6:1 | die 163.296 by 102.060 um (16,666.0 um2), core 158.976 by 97.740 um (15,538.3 um2) |
+| starting utilization | 53% | 53.45% (`make utilization-check`); 56.7% after routing |
+| cells | about 50,000 (estimate) | 19,776 at synthesis, 25,536 placed after routing |
+| SLVT share of cells | at most 35% | 6.44% |
+| power | no limit | 155.7 mW on the bench workload, 142.9 mW of it the register files' stated figures |
+| switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles |
+| four-state run after reset | no control output unknown | RTL and synthesized netlist: none; final netlist: `scan_out` unknown (miss) |
+| Gray pointer buses | 841.75 ps delay, 150 ps skew | 194.4 ps, 142.9 ps (island read) on the routed database |
+| scan shift through all 8 chains | passes | passes on `6_final.odb`; fails on a cut chain as meant |
 | bench `lost_pixels`, `lane_bubbles` (4K120 at 4x12) | 0, 0 | 0, 0 |
-| mid-line fallback 4x12 to 3x6 at 4K30 | no pixel lost | none lost |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 |
-| coverage (from RTL freeze) | 90% of lines and branches | 99.7% lines, 99.0% branches (`signoff --only coverage` at commit 2a83f5f; `make bench` in CI now runs it) |
-| switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles (`make switch-check`) |
-| four-state run after reset | no control output unknown | none unknown (`make x-check`) |
-| Gray pointer buses | 841.75 ps delay, 150 ps skew | 75.5 ps, 17.3 ps at placement before the tree (`make gray-skew-check`) |
-| clock skew, insertion | 80 ps; 350 ps (400 ps `lclk`) | first designed trunk, before repair, SS, placement parasitics: `lclk` 313.8 ps skew, 597.4 ps latest arrival; `vclk` 183.3, 357.8; `aclk` 55.8, 211.8 (`runs/cts_02.rst`, misses) |
-| setup and hold in every mode after routing | met | not run yet |
+| mutants caught | 26 of 30, 14 of 20 in control | passed in the sign-off run (2 survivors noted there) |
+| coverage | 90% of lines and branches | passed in the sign-off run; 99.7% lines, 99.0% branches at 2a83f5f |
 
 ## Closed and open
 
@@ -52,24 +61,26 @@ Closed:
 - Murphi models of the rate change and the read pipeline (`make model`), the
   Python reference model and its fixed cases (`make cases`).
 - RTL of every unit at full size with unit benches; the top-level testbench
-  with 12 runs, passing, and mutants in CI.
-- Constraints for `full`, `fallback` and `shift`; the flow through placement
-  with our own floorplan, macro, pin, power grid, M7 track and scan
-  replacement hooks; the CI floorplan check.
+  with 12 runs, passing, and mutants and coverage in CI. RTL freeze at efcde84.
+- Constraints for `full`, `fallback` and `shift`; the flow from synthesis to
+  GDS with our own floorplan, macro, pin, power grid, M7 track, scan
+  replacement and stitching, clock trunk, group balance and repair hooks; the
+  CI floorplan check.
+- The first full pass: `make signoff` rebuilds to GDS, runs `signoff run`
+  with `--record` and the own checks on the routed database.
 
-Open:
+Open (each with its figure in `signoff/pending` and `runs/route_01.rst`):
 
-- Scan stitching runs in the tree stage (`flow/scan_stitch.tcl`, 8 chains);
-  the shift simulation has not yet run on a routed database.
-- Clock trees: `flow/clock_tree.tcl` builds H-tree trunks for `lclk` and
-  `vclk`; its first run (`runs/cts_02.rst`) misses skew and insertion, and
-  its gate rule has changed since without a run.
-- Hold repair, routing, GDS and `signoff run` in every mode;
-  `signoff/pending` will list the misses of that run. `isl_ready` misses
-  setup by 139.9 ps after the tree (`runs/cts_02.rst`).
-- The static IR drop, over the limit in the placement estimate.
-- The Gray bus skew again on the routed database.
-- The RTL freeze.
+- Hold in every mode: an ECO stage on the routed database is not written
+  yet; the tree stage's hold repair stops at its bound.
+- Buffers at the scan ports, and port delays for `scan_in` and `scan_out` in
+  `full` and `fallback`.
+- The `rtl` check's 66 packer registers.
+- `vclk` skew and insertion (the packer's word gate), `lclk` insertion (a
+  register file clock pin), `scan_clk` insertion in `shift`; the own clock
+  check's double count of the lane registers.
+- `scan_out` unknown after reset in the four-state run on the final netlist.
+- Hand-off views.
 
 ## Use
 
@@ -80,9 +91,11 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test and case check, bench, coverage and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case |
-| `make bench` | `signoff run --only lock,design,bench,mutants` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make report-modes` | setup WNS per clock in each mode on the placed database |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stages, each saving its database under `build/flow`; `final` gives `6_final.odb` and `6_final.gds` |
+| `make signoff` | everything stale to GDS, then `signoff run signoff/frl_tx.toml --record` and the own checks on the routed database (`make own-signoff`) |
+| `make final-image` | the routed layout picture |
 | `make model` | both Murphi models (outside CI) |
 | `make cases` | regenerate `tests/cases` from the reference model |
 
