@@ -185,16 +185,37 @@ Run one at a time with the overrides that ``make own-signoff`` passes
 * ``gray-skew-check``: PASS; skew 65.1 ps (video write), 117.1 ps (video
   read), 61.5 ps (island write), 142.9 ps (island read), limit 150 ps;
   longest delay 194.4 ps against 841.75 ps.
-* ``clock-check`` (SS, extracted parasitics): FAIL in every mode. In ``full``:
-  ``aclk`` 34.0 ps skew and 196.3 ps insertion, ``lclk`` 39.6 ps and 430.3 ps
-  (limit 400 ps, latest at a register file ``rclk``), ``vclk`` 141.1 ps and
-  430.1 ps; in ``fallback`` alike (``lclk`` 427.7 ps). In ``shift`` each tree
-  is measured under ``scan_clk``: ``aclk`` 34.0 / 518.0 ps, ``lclk``
-  54.7 / 559.6 ps, ``vclk`` 100.9 / 555.0 ps. The check counts 5,632 register
-  clock pins on the trees for 4,892 registers: it puts the 740 lane registers
-  on the ``vclk`` tree as well, though their clock path runs from
-  ``lclk_hi`` through the switch, trunk and lane gates (traced on the
-  database). Its ``vclk`` figures are in doubt until that is found.
+* ``clock-check`` (SS, extracted parasitics): its first run here counted
+  5,632 register clock pins on the trees for 4,892 registers. Its walk down a
+  tree went through any cell, left the ``vclk`` tree by a data pin and
+  reached the lane registers through their gates' enables (traced on the
+  database). The walk now passes only buffers, inverters, delay cells and
+  clock gates by their clock pin, counts 4,892 of 4,892, and still fails on
+  ``clock-check-bad``. Figures after that fix, on the same database:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mode
+       - ``aclk`` skew / insertion (ps)
+       - ``lclk`` skew / insertion (ps)
+       - ``vclk`` skew / insertion (ps)
+     * - ``full``
+       - 34.0 / 196.3
+       - 39.6 / 430.3 (miss, limit 400)
+       - 45.3 / 334.3
+     * - ``fallback``
+       - 34.0 / 196.3
+       - 39.6 / 427.7 (miss)
+       - 45.3 / 334.3
+     * - ``shift`` (each tree under ``scan_clk``)
+       - 34.0 / 518.0 (miss)
+       - 54.7 / 559.6 (miss)
+       - 84.4 / 538.5 (both miss)
+
+  The latest ``lclk`` sink is the clock pin of ``u_video_fifo.g_macro[15]``;
+  the latest ``vclk`` sink in ``shift`` is ``u_packer.wr_data[40]``, behind
+  the packer's word gate.
 
 Not run: the hand-off views, an ECO stage on the routed database, a second
 seed of the DRC windows.

@@ -29,8 +29,8 @@ if { [info exists ::env(FRL_CHECK_EDITS)] && $::env(FRL_CHECK_EDITS) != "" } {
 
 # TREES
 # Each tree starts at the output of a clock mux or of the switch. Its sinks are found by walking the
-# database from that output through every cell that is not a register (buffers, inverters, clock gates)
-# down to register and macro clock pins, stopping at the start of another tree.
+# database from that output through buffers, inverters, delay cells and clock gates down to register and
+# macro clock pins, stopping at the start of another tree.
 set roots {
   vclk    u_vclk_mux.u_mux
   aclk    u_aclk_mux.u_mux
@@ -85,6 +85,13 @@ proc tree_sinks { root } {
         continue
       }
       if { [dict exists $seen [$inst getName]] || $inst in [dict values $root_insts] } {
+        continue
+      }
+      # Only clock tree cells carry the tree on: buffers, inverters, delay cells and a clock gate through
+      # its clock pin. A walk through any other cell left the tree by a data pin and counted the lane
+      # registers on the vclk tree as well (runs/route_01.rst).
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(BUF|INV|HB|ICG)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] != "CLK") } {
         continue
       }
       dict set seen [$inst getName] 1

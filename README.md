@@ -33,8 +33,8 @@ test.
 |---|---|---|
 | setup, every mode and corner after routing | met | met; worst +6.1 ps (`full` and `fallback`, SS, a lockup latch path), TNS 0 |
 | hold, every mode and corner after routing | met | missed: `full` -199.4 ps SS / -155.8 TT / -134.9 FF; `fallback` -46.0 / -44.1 / -44.1; `shift` -78.7 / -48.9 / -42.5 (hold TNS -0.60 to -1.13 ns) |
-| clock skew | 80 ps | own `clock-check`, SS, extracted, `full`: `aclk` 34.0 ps, `lclk` 39.6 ps, `vclk` 141.1 ps (figure in doubt, see `signoff/pending`); `shift` up to 100.9 ps |
-| clock insertion | 350 ps; 400 ps `lclk` | `aclk` 196.3 ps, `lclk` 430.3 ps, `vclk` 430.1 ps (`full`); up to 559.6 ps under `scan_clk` in `shift` |
+| clock skew | 80 ps | own `clock-check`, SS, extracted: `aclk` 34.0 ps, `lclk` 39.6 ps, `vclk` 45.3 ps in `full` and `fallback`; in `shift` 34.0, 54.7 and 84.4 ps (miss) |
+| clock insertion | 350 ps; 400 ps `lclk` | `aclk` 196.3 ps, `lclk` 430.3 ps (miss), `vclk` 334.3 ps in `full`; 518.0 to 559.6 ps under `scan_clk` in `shift` (miss) |
 | static IR drop | 2.5% per rail | 1.39% VDD, 1.08% VSS (sign-off, bench workload) |
 | DRC, LVS | clean | 0 DRC on the 38 windows the deck ran; 0 shorts, 0 opens, 0 unlabelled ports (no LVS deck in the kit: metal traced to pins) |
 | routing | no overflow; signals to M7, M8 and M9 power | 0 overflow, 0 detailed route violations; signals up to M7, supply pins on M9 |
@@ -76,9 +76,8 @@ Open (each with its figure in `signoff/pending` and `runs/route_01.rst`):
 - Buffers at the scan ports, and port delays for `scan_in` and `scan_out` in
   `full` and `fallback`.
 - The `rtl` check's 66 packer registers.
-- `vclk` skew and insertion (the packer's word gate), `lclk` insertion (a
-  register file clock pin), `scan_clk` insertion in `shift`; the own clock
-  check's double count of the lane registers.
+- `lclk` insertion (a register file clock pin), `scan_clk` insertion in
+  `shift` and `vclk` skew under `scan_clk` (the packer's word gate).
 - `scan_out` unknown after reset in the four-state run on the final netlist.
 - Hand-off views.
 
