@@ -21,7 +21,8 @@ and through `signoff run` in `full`, `fallback` and `shift`: the verdict is
 figure. Figures below come from the flow and sign-off of commit 6ebe013 with
 the clock balance, sign-off configuration and records of the commit that
 adds `runs/route_01.rst` (run records `runs/cts_03.rst` and
-`runs/route_01.rst`), except where a row says otherwise.
+`runs/route_01.rst`, commit 0dfd233); the clock skew and insertion rows come
+from the own clock check of commit 2ffc5fe run on that routed database.
 
 **RTL freeze**: the RTL is frozen as of commit efcde84, the last commit that
 changed `rtl/` or `design.json`; the reports of the first full pass call for
