@@ -376,6 +376,42 @@ for {set k 0} {$k < $chain_count} {incr k} {
     [expr {[llength $chain] % 2 ? "yes" : "no"}] [expr {double($wire) / $dbu}] [join $steps " > "]]
 }
 
+# PORT BUFFERS
+# The flow buffers the ports at the floorplan, before the chains exist, so each scan port gets a BUFx2 of
+# its own here, beside the port: scan_in drives the buffer, whose output takes the chain's first scan
+# input, and scan_out is driven by a buffer on the chain's last output.
+set port_master [$db findMaster BUFx2_ASAP7_75t_R]
+if {$port_master == "NULL"} {
+  utl::error FLW 934 "No BUFx2_ASAP7_75t_R for the scan ports."
+}
+set port_buffers 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  foreach {port_name direction} [list "scan_in\[$k\]" in "scan_out\[$k\]" out] {
+    set port [$block findBTerm $port_name]
+    set net [$port getNet]
+    set buffer [odb::dbInst_create $block $port_master "scan_port_buffer_${direction}_$k"]
+    set new_net [odb::dbNet_create $block "scan_port_${direction}_${k}_buffered"]
+    if {$direction == "in"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    } else {
+      $port disconnect
+      $port connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    }
+    lassign [$port getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+}
+puts "Scan chains: $port_buffers scan port buffers"
+
 global_connect
 
 # SUMMARY

@@ -121,3 +121,13 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,811
      - ``route_01.rst``
+   * - route_02
+     - the commit of this row
+     - GDS and ``signoff run``: OPEN
+     - +2.1 (``full``, SS, sign-off)
+     - 0.0
+     - -195.6 (``full``, SS, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,813
+     - ``route_02.rst``
