@@ -4,9 +4,11 @@ source /opt/signoff/sdc.tcl
 # OPERATING MODE
 set timing_mode shift
 
-# In shift the tester holds test_mode and scan_en high, so scan_clk clocks every register through the test
-# muxes and every scan flop takes its scan input.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# On the tester test_mode stays high through every pattern, so scan_clk clocks every register through the
+# test muxes. scan_en is left free: it is high while a pattern shifts in and out and low for the capture
+# edge, and both are timed on scan_clk, shift paths into the scan inputs and capture paths through the
+# functional logic, between the trees of different functional clocks too.
+set_case_analysis 1 [get_ports test_mode]
 
 # DERATES, DRIVERS AND LOADS
 source $constraints_dir/derates.tcl

@@ -114,7 +114,7 @@ Modes
      - all but ``scan_clk``, ``lclk`` from ``lclk_lo``
      - as ``full``
    * - ``shift``
-     - ``test_mode`` = ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` free
      - ``scan_clk`` only
      - tester budget on every port, asynchronous inputs
    * - flow
@@ -127,6 +127,17 @@ Modes
 ``lclk_hi``. ``fallback`` covers 4x6, 3x6 and 3x3 in the same way. In
 ``shift`` the functional clock ports, ``scan_clk`` excepted, are not clocks.
 
+``shift`` covers the whole tester cycle, not only the shift. ``scan_en`` is
+high while a pattern shifts and low for the capture edge, so it is left
+free, and ``scan_clk`` times both the scan paths into the ``SI`` pins and
+the capture paths through the functional logic. In a capture one
+``scan_clk`` edge clocks every register through the trees of all the
+functional clocks, so paths between two trees (an ``aclk`` control register
+into the first stage of an ``lclk`` synchronizer, a Gray pointer bit into
+its first stage) are timed for setup and hold on ``scan_clk`` with the
+arrivals of both trees. Crossings get no bound in ``shift``: they are
+ordinary paths of the one clock there.
+
 The flow SDC is ``full`` with ``test_mode`` and ``scan_en`` left free, so
 that placement, the tree and repair see the shift paths next to the
 functional ones and repair hold on both. ``scan_clk`` and the functional
@@ -136,6 +147,20 @@ declared logically exclusive there. Because OpenSTA stops ``scan_clk`` at
 switch) on the same pin when it is read again after the tree is built. Before
 the tree it must not exist, because two generated clocks on one pin stop the
 tree builder (CTS-0114). Signoff never reads the flow SDC.
+
+``lclk_scan`` starts at the switch output without the delay from the
+``scan_clk`` pin through the test muxes and the switch, so hold between
+``lclk_scan`` and ``scan_clk`` is off by that delay in the flow. Those paths
+get no hold repair in the flow (a hold false path between the two clocks in
+the flow SDC only). The ECO stage repairs them on the ``shift`` SDC, where
+``scan_clk`` passes the switch with its real arrival.
+
+The flow SDC also bounds every bit of the four Gray buses to a data delay of
+60 ps or more at FF and 150 ps or less at SS, in place of the crossing bound
+and the missing hold check. Every bit then leaves placement and repair with
+about the same delay, which keeps the bus skew down and covers the hold of
+the same paths in a shift capture without a buffer on one bit alone. The
+mode SDCs keep the crossing bound of one ``vclk`` period.
 
 Port budgets
 ------------
@@ -281,10 +306,10 @@ clocks, apart from the hold cut on the asynchronous inputs below.
      - tied low by the hub in operation; ``scan_out`` is then held low by its
        ``test_mode`` gate, so the scan ports need no budget
    * - case analysis 1
-     - ``test_mode``, ``scan_en``
+     - ``test_mode``
      -
      - shift
-     - held high by the tester while shifting
+     - held high by the tester through every pattern
    * - case analysis 0
      - ``ENA`` of the parked ICG in ``u_clock_switch``
      -

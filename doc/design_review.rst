@@ -5,8 +5,8 @@ The findings below come from working concrete cases through the plan
 against the requirements: budgets across boundaries and corners, clock and
 power plans, and the design's own hazards. Each finding below has its failing case, its
 severity, the fix now in the plan, and the test or run that covers it. R1 to
-R14 came from the first reading of the plan, R15 to R18 from a second, R19
-from the first floorplan, R20 to R23 from the Murphi models and R24 from the
+R14 came from the first reading of the plan, R15 to R18 and R25 from a
+second, R19 from the first floorplan, R20 to R23 from the Murphi models and R24 from the
 testbench. The last column names the tests and runs that exist; where one does not
 exist yet the column says so. Bench runs are named by their ``+test``
 argument.
@@ -226,3 +226,17 @@ argument.
      - DOWN turns the lanes off only once the scheduler has stopped, as IDLE
        does.
      - bench ``down``
+   * - R25
+     - high
+     - On the tester a capture cycle has ``scan_en`` at 0, and one
+       ``scan_clk`` edge clocks every domain through its own tree. A path
+       from one tree to another (an ``aclk`` control register into the first
+       stage of an ``lclk`` synchronizer, a Gray pointer bit into its first
+       stage) can then fail hold by the skew between the trees, while the
+       ``shift`` SDC held ``scan_en`` at 1 and timed only the scan inputs.
+     - ``shift`` holds only ``test_mode`` at 1 and leaves ``scan_en`` free,
+       so shift and capture paths are timed on ``scan_clk`` between the
+       trees too. The ECO stage repairs them at SS and FF; the Gray bits get
+       a matched delay in the flow so that no bit alone takes a buffer.
+     - sign-off ``slack`` in ``shift`` at SS, TT and FF; capture paths by
+       tree pair in the run record; ``gray-skew-check``
