@@ -46,8 +46,9 @@ include flow/scan.mk
 SIGNOFF_OUT  := $(BUILD)/signoff/frl_tx
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_OWN  := switch-check x-check slvt-check gray-skew-check clock-check scan-check utilization-check
+SIGNOFF_REPORTS := clock-split worst-paths capture-pairs
 SIGNOFF_OWN_SETTINGS := X_NETLIST=$(abspath $(FLOW_RESULTS))/6_final.v SLVT_DESIGN=$(FINAL_ODB) \
-	GRAY_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)
+	GRAY_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) WORST_ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)
 
 signoff: final
 	$(MAKE) --no-print-directory signoff-run
@@ -56,8 +57,10 @@ signoff: final
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record -j $(FLOW_CORES) --out $(SIGNOFF_OUT)
 
+# The reports that follow the checks (insertion by stage, worst paths, shift hold by tree pair) feed the
+# run record; one that cannot run fails the target like a check.
 own-signoff:
-	@status=0; for check in $(SIGNOFF_OWN); do \
+	@status=0; for check in $(SIGNOFF_OWN) $(SIGNOFF_REPORTS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_OWN_SETTINGS) || { status=1; echo "MISS $$check"; }; \
 	done; exit $$status

@@ -62,48 +62,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-proc tree_sinks { root } {
-  global register_clock_pins root_insts
-  set sinks {}
-  set seen {}
-  set nets {}
-  foreach iterm [$root getITerms] {
-    if { [$iterm getIoType] == "OUTPUT" && [$iterm getNet] != "NULL" } {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] != "INPUT" } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [dict exists $register_clock_pins $iterm] } {
-        lappend sinks [dict get $register_clock_pins $iterm]
-        continue
-      }
-      if { [dict exists $seen [$inst getName]] || $inst in [dict values $root_insts] } {
-        continue
-      }
-      # Only clock tree cells carry the tree on: buffers, inverters, delay cells and a clock gate through
-      # its clock pin. A walk through any other cell left the tree by a data pin and counted the lane
-      # registers on the vclk tree as well (runs/route_01.rst).
-      set master [[$inst getMaster] getName]
-      if { ![regexp {^(BUF|INV|HB|ICG)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] != "CLK") } {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if { [$output getIoType] == "OUTPUT" && [$output getNet] != "NULL" } {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $sinks
-}
+source [file join [file dirname [info script]] clock_trees.tcl]
 
 # MEASURE
 # Latency is the late arrival of the clock's rising edge at each sink, from the clock port, in the mode
@@ -117,6 +76,8 @@ if { !$tree_built } {
   incr failed
 }
 set mode [file rootname [file tail $::env(FRL_SDC)]]
+set latencies {}
+set sink_clocks {}
 dict for {tree root} $root_insts {
   set sinks [tree_sinks $root]
   incr found_sinks [llength $sinks]
@@ -140,6 +101,8 @@ dict for {tree root} $root_insts {
       set latency [expr {[number [get_property $pin arrival_max_fall] $name] - $fall_edge}]
       incr falling_only
     }
+    dict set latencies $tree $name $latency
+    dict set sink_clocks $tree $name [lmap clock [get_property $pin clocks] {get_name $clock}]
     if { $latest == "" || $latency > $latest } {
       set latest $latency
       set latest_pin $name
@@ -171,6 +134,63 @@ dict for {tree root} $root_insts {
     incr failed
   } else {
     puts [format "PASS clock: %s skew %.1f ps within %.0f ps" $tree $skew $skew_limit]
+  }
+}
+
+# WHOLE SCAN DOMAIN
+# In shift scan_clk reaches the vclk, aclk and lclk trees through their test muxes, and shift and capture
+# paths run between the trees, so the three trees are also held to the skew limit as one set, and so is
+# every scan_clk sink, the six registers of the clock switch included, which sit ahead of the switch.
+if { [string match *shift $mode] } {
+  set earliest ""
+  set latest ""
+  set count 0
+  foreach tree {aclk lclk vclk} {
+    if { ![dict exists $latencies $tree] } {
+      stop "no scan_clk arrival on the $tree tree in $mode"
+    }
+    dict for {name latency} [dict get $latencies $tree] {
+      set clocks [dict get $sink_clocks $tree $name]
+      if { $clocks != "scan_clk" } {
+        stop "$name is clocked by '$clocks' in $mode, not by scan_clk alone"
+      }
+      incr count
+      if { $latest == "" || $latency > $latest } {
+        set latest $latency
+        set latest_pin $name
+      }
+      if { $earliest == "" || $latency < $earliest } {
+        set earliest $latency
+        set earliest_pin $name
+      }
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  puts "FIGURE clock_scan_clk_sinks $count"
+  puts [format "FIGURE clock_scan_clk_skew_ps %.1f" $skew]
+  puts [format "note: scan_clk earliest %.1f ps at %s, latest %.1f ps at %s" $earliest $earliest_pin $latest $latest_pin]
+  set switch_low $earliest
+  set switch_high $latest
+  foreach tree {lclk_hi lclk_lo} {
+    if { [dict exists $latencies $tree] } {
+      set values [dict values [dict get $latencies $tree]]
+      set switch_low [tcl::mathfunc::min $switch_low {*}$values]
+      set switch_high [tcl::mathfunc::max $switch_high {*}$values]
+    }
+  }
+  set every_skew [expr {$switch_high - $switch_low}]
+  puts [format "FIGURE clock_scan_clk_every_sink_skew_ps %.1f" $every_skew]
+  if { $every_skew > $skew_limit } {
+    puts [format "FAIL clock: scan_clk skew %.1f ps over %.0f ps over every sink, the clock switch's registers included" $every_skew $skew_limit]
+    incr failed
+  } else {
+    puts [format "PASS clock: scan_clk skew %.1f ps within %.0f ps over every sink" $every_skew $skew_limit]
+  }
+  if { $skew > $skew_limit } {
+    puts [format "FAIL clock: scan_clk skew %.1f ps over %.0f ps across the aclk, lclk and vclk trees" $skew $skew_limit]
+    incr failed
+  } else {
+    puts [format "PASS clock: scan_clk skew %.1f ps within %.0f ps across the aclk, lclk and vclk trees" $skew $skew_limit]
   }
 }
 

@@ -14,20 +14,28 @@ if { $spef != "" && ![file readable $spef] } {
   stop "FRL_SPEF $spef is not readable"
 }
 
-# SLOW CORNER
-# The kit's SS views of the three threshold voltages and the macros' typical view, which the mode SDC
-# derates by 10%. FRL_SEQ_DIR names a copy of the SEQ views in which the ICG's GCLK arc has no
-# condition, because OpenSTA passes no rising edge through a clock gate whose SE is held at 1, as
-# test_mode holds every gate in shift.
+# CORNER
+# The kit's views of the three threshold voltages at FRL_CORNER (SS unless set) and the macros' typical
+# view, which the mode SDC derates by 10%. FRL_SEQ_DIR names a copy of the SEQ views of that corner in
+# which the ICG's GCLK arc has no condition, because OpenSTA passes no rising edge through a clock gate
+# whose SE is held at 1, as test_mode holds every gate in shift. The kit's later FF view of the SIMPLE RVT
+# cells (250407) is left out, so every corner reads the 2021 and 2022 releases.
+set corner SS
+if { [info exists ::env(FRL_CORNER)] && $::env(FRL_CORNER) != "" } {
+  set corner $::env(FRL_CORNER)
+}
+if { $corner ni {SS TT FF} } {
+  stop "FRL_CORNER $corner is none of SS, TT and FF"
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 if { [info exists ::env(FRL_SEQ_DIR)] && $::env(FRL_SEQ_DIR) != "" } {
-  set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_*.lib*]
-  lappend libs {*}[glob -nocomplain $::env(FRL_SEQ_DIR)/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_*.lib]
+  set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_${corner}_nldm_2\[12\]*.lib*]
+  lappend libs {*}[glob -nocomplain $::env(FRL_SEQ_DIR)/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_${corner}_*.lib]
 } else {
-  set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_*.lib*]
+  set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${corner}_nldm_2\[12\]*.lib*]
 }
 if { [llength $libs] != 15 } {
-  stop "found [llength $libs] of the 15 SS libraries in $lib_dir"
+  stop "found [llength $libs] of the 15 $corner libraries in $lib_dir"
 }
 lappend libs $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
 if { [catch {
@@ -35,7 +43,6 @@ if { [catch {
     read_liberty $lib
   }
   read_db $::env(FRL_ODB)
-  read_sdc $::env(FRL_SDC)
 } message] } {
   stop "could not load the design: $message"
 }
@@ -63,7 +70,6 @@ dict for {net count} $clock_nets {
 set tree_built [expr {$widest_fanout > 0 && $widest_fanout <= $tree_fanout_limit}]
 puts "FIGURE clock_net_max_register_pins $widest_fanout"
 if { $tree_built } {
-  set_propagated_clock [all_clocks]
   puts "note: clock tree found, clocks propagated"
 } else {
   puts "note: no clock tree ($widest_clock_net drives $widest_fanout register clock pins), clocks ideal"
@@ -99,3 +105,14 @@ if { [catch {
   stop "parasitics: $message"
 }
 puts "note: parasitics $parasitics"
+
+# CONSTRAINTS
+# Read after the parasitics, as the sign-off reads them, so that the port budgets find the registers' mean
+# clock arrival on a built tree.
+set ::clock_tree_built $tree_built
+if { [catch { read_sdc $::env(FRL_SDC) } message] } {
+  stop "could not read $::env(FRL_SDC): $message"
+}
+if { $tree_built } {
+  set_propagated_clock [all_clocks]
+}

@@ -17,7 +17,8 @@ SPEF        ?=
 export FLOW_HOME
 
 .PHONY: own-checks switch-check switch-check-bad x-check x-check-bad slvt-check slvt-check-bad \
-	utilization-check utilization-check-bad gray-skew-check gray-skew-check-bad clock-check clock-check-bad
+	utilization-check utilization-check-bad gray-skew-check gray-skew-check-bad clock-check clock-check-bad \
+	clock-check-shift-bad clock-split worst-paths capture-pairs
 
 own-checks: switch-check x-check slvt-check gray-skew-check clock-check
 
@@ -101,6 +102,16 @@ $(OWN_SEQ_DIR)/ready:
 	done
 	touch $@
 
+OWN_SEQ_FF_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib)
+
+$(OWN_SEQ_DIR)/ready_ff:
+	test $(words $(OWN_SEQ_FF_LIBS)) -eq 3
+	mkdir -p $(OWN_SEQ_DIR)
+	for lib in $(OWN_SEQ_FF_LIBS); do \
+	  sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(OWN_SEQ_DIR)/$$(basename $$lib); \
+	done
+	touch $@
+
 clock-check-%: $(OWN_SEQ_DIR)/ready
 	$(call openroad_check,clock_$*,scripts/clock_check.tcl,FRL_ODB=$(CLOCK_ODB) \
 	  FRL_SDC=constraints/frl_tx_$*.sdc FRL_SPEF=$(SPEF) FRL_SEQ_DIR=$(OWN_SEQ_DIR) FRL_CHECK_EDITS=$(CLOCK_EDITS))
@@ -109,3 +120,54 @@ clock-check-bad:
 	@mkdir -p $(OWN_WORK)
 	$(call expect_failure,clock-check-full,FAIL clock: aclk insertion,OWN_WORK=$(OWN_WORK)/bad \
 	  CLOCK_EDITS=tests/cases/clock_bad.tcl)
+
+# The aclk tree alone is made late on its scan_clk entry, so its own skew stays and only the spread
+# over the three trees together grows.
+clock-check-shift-bad:
+	@mkdir -p $(OWN_WORK)
+	$(call expect_failure,clock-check-shift,FAIL clock: scan_clk skew,OWN_WORK=$(OWN_WORK)/bad \
+	  CLOCK_EDITS=tests/cases/clock_shift_bad.tcl)
+
+# CLOCK INSERTION BY STAGE
+clock-split: $(OWN_SEQ_DIR)/ready
+	@status=0; for mode in full fallback shift; do \
+	  FRL_ODB=$(CLOCK_ODB) FRL_SDC=constraints/frl_tx_$$mode.sdc FRL_SPEF=$(SPEF) FRL_SEQ_DIR=$(OWN_SEQ_DIR) \
+	    FRL_SCRATCH=$(OWN_WORK)/clock_split_$$mode $(OPENROAD) scripts/clock_split.tcl \
+	    > $(OWN_WORK)/clock_split_$$mode.txt 2>&1 || status=1; \
+	  grep '^SPLIT\|^FAIL\|^RESULT' $(OWN_WORK)/clock_split_$$mode.txt; \
+	  grep -q '^RESULT' $(OWN_WORK)/clock_split_$$mode.txt || { tail -3 $(OWN_WORK)/clock_split_$$mode.txt; status=1; }; \
+	done; exit $$status
+
+# WORST PATHS
+# Setup at SS on SPEF, hold at FF on FF_SPEF, every mode. FF_SPEF defaults to the FF file beside SPEF.
+FF_SPEF ?= $(subst /SS.spef,/FF.spef,$(SPEF))
+WORST_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+worst-paths: $(OWN_SEQ_DIR)/ready $(OWN_SEQ_DIR)/ready_ff
+	@mkdir -p $(OWN_WORK)
+	@status=0; rm -f $(OWN_WORK)/worst_paths.txt; \
+	for run in SS:$(SPEF) FF:$(FF_SPEF); do \
+	  corner=$${run%%:*}; spef=$${run#*:}; \
+	  for mode in full fallback shift; do \
+	    FRL_ODB=$(WORST_ODB) FRL_SDC=constraints/frl_tx_$$mode.sdc FRL_SPEF=$$spef FRL_CORNER=$$corner \
+	      FRL_SEQ_DIR=$(OWN_SEQ_DIR) FRL_SCRATCH=$(OWN_WORK)/worst_$${mode}_$$corner \
+	      $(OPENROAD) scripts/worst_paths.tcl > $(OWN_WORK)/worst_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^|' $(OWN_WORK)/worst_$${mode}_$$corner.log | \
+	      if [ -s $(OWN_WORK)/worst_paths.txt ]; then tail -n +2; else cat; fi >> $(OWN_WORK)/worst_paths.txt; \
+	    grep '^note\|^FAIL\|^RESULT' $(OWN_WORK)/worst_$${mode}_$$corner.log; \
+	    grep -q '^RESULT' $(OWN_WORK)/worst_$${mode}_$$corner.log || { tail -3 $(OWN_WORK)/worst_$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; cat $(OWN_WORK)/worst_paths.txt; exit $$status
+
+# SHIFT HOLD BY TREE PAIR
+# A report, not a check: the sign-off judges the slack, and this groups the hold paths of shift at SS and
+# FF by the trees that launch and capture them.
+capture-pairs: $(OWN_SEQ_DIR)/ready $(OWN_SEQ_DIR)/ready_ff
+	@mkdir -p $(OWN_WORK)
+	@status=0; for run in SS:$(SPEF) FF:$(FF_SPEF); do \
+	  corner=$${run%%:*}; spef=$${run#*:}; \
+	  FRL_ODB=$(WORST_ODB) FRL_SPEF=$$spef FRL_CORNER=$$corner FRL_SEQ_DIR=$(OWN_SEQ_DIR) \
+	    $(OPENROAD) scripts/capture_pairs.tcl > $(OWN_WORK)/capture_pairs_$$corner.txt 2>&1 || status=1; \
+	  grep -v '^\[\|^Warning\|STA-' $(OWN_WORK)/capture_pairs_$$corner.txt; \
+	  grep -q '^capture_pairs: .* groups with a miss' $(OWN_WORK)/capture_pairs_$$corner.txt || status=1; \
+	done; exit $$status
