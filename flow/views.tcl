@@ -130,8 +130,15 @@ if { $::env(FRL_VIEWS_STEP) == "model" } {
   set mode $::env(FRL_VIEWS_MODE)
 
   # LIBRARIES
+  # In shift the SEQ views come from a copy without the ICG's GCLK condition,
+  # since OpenSTA passes no rising edge through a clock gate whose SE is held
+  # at 1, and the lane outputs would get no arc.
   source [file join [file dirname [info script]] corner_libraries.tcl]
-  read_corner_libraries $corner
+  if { $mode == "shift" } {
+    read_corner_libraries $corner $::env(FRL_VIEWS_SEQ)
+  } else {
+    read_corner_libraries $corner
+  }
   read_db $::env(FRL_VIEWS_ODB)
   read_spef $spef
 
@@ -152,8 +159,11 @@ if { $::env(FRL_VIEWS_STEP) == "model" } {
   # lclk, the mode's source clock reaches the lclk registers through the
   # switch (the SDC holds the parked side's gate off), and the PHY outputs are
   # related to the source pin that they are timed against. The crossing
-  # bounds that name lclk go with it; they bound internal paths only.
-  delete_clock [get_clocks lclk]
+  # bounds that name lclk go with it; they bound internal paths only. Shift
+  # has no lclk.
+  if { $mode != "shift" } {
+    delete_clock [get_clocks lclk]
+  }
 
   # MODEL
   set library frl_tx_${mode}_${corner}
@@ -161,31 +171,78 @@ if { $::env(FRL_VIEWS_STEP) == "model" } {
   exit
 }
 
-# MODEL CHECK
+# ABSTRACT READ BACK
 if { $::env(FRL_VIEWS_STEP) != "check" } {
   error "views: unknown step $::env(FRL_VIEWS_STEP)"
 }
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+read_lef $views/frl_tx.lef
+set master [[ord::get_db] findMaster frl_tx]
+if { $master == "NULL" } {
+  error "views: frl_tx.lef holds no macro frl_tx"
+}
+set lef_pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+puts [format "views: frl_tx.lef: %s %.3f by %.3f um, %d pins" [$master getType] \
+  [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] [llength $lef_pins]]
+if { [$master getType] != "BLOCK" || [llength $lef_pins] == 0 } {
+  error "views: frl_tx.lef is no block with pins"
+}
 
+# MODEL CHECK
 # The models share the cell name, so OpenSTA compares the arcs of each with
 # the first one read as if they were corners of one library, and warns where
-# full and fallback differ, as they do by design (STA-1111).
+# the modes differ, as they do by design (STA-1111).
 suppress_message STA 1111
 foreach mode $::env(FRL_VIEWS_MODES) {
-  set link_source [dict get {full lclk_hi fallback lclk_lo} $mode]
-  set parked_source [dict get {full lclk_lo fallback lclk_hi} $mode]
+  # Arcs by port group
+  if { $mode == "shift" } {
+    set clocks scan_clk
+    set foreign {vclk aclk lclk_hi lclk_lo}
+    set inputs [list vid_* isl_data* isl_valid isl_last scdc_status* scdc_valid s_axi_awvalid s_axi_wvalid \
+      s_axi_arvalid scan_in* scan_en]
+    set expected [list \
+      $inputs scan_clk setup \
+      $inputs scan_clk hold \
+      {isl_ready s_axi_rdata* s_axi_awready irq phy_lane* phy_ffe* phy_rate* scan_out*} scan_clk {Reg Clk to Q}]
+  } else {
+    set link_source [dict get {full lclk_hi fallback lclk_lo} $mode]
+    set clocks {vclk aclk lclk_hi lclk_lo}
+    set foreign [dict get {full lclk_lo fallback lclk_hi} $mode]
+    set expected [list \
+      {vid_* isl_data* isl_valid isl_last} vclk setup \
+      {vid_* isl_data* isl_valid isl_last} vclk hold \
+      isl_ready vclk {Reg Clk to Q} \
+      {scdc_status* scdc_valid s_axi_awvalid s_axi_wvalid s_axi_arvalid} aclk setup \
+      {s_axi_rdata* s_axi_awready irq} aclk {Reg Clk to Q} \
+      {phy_lane* phy_ffe* phy_rate*} $link_source {Reg Clk to Q}]
+  }
+
   foreach corner $::env(FRL_VIEWS_CORNERS) {
     set library frl_tx_${mode}_${corner}
     set model $views/$library.lib
-    read_liberty $model
+    if { [catch { read_liberty $model } message] } {
+      error "views: $library.lib does not read: $message"
+    }
     set cell [get_lib_cells -quiet $library/frl_tx]
     if { $cell == "" } {
       error "views: no cell frl_tx in library $library of $model"
     }
-    foreach clock {vclk aclk lclk_hi lclk_lo} {
+    foreach clock $clocks {
       set pin [get_lib_pins -quiet $library/frl_tx/$clock]
       if { $pin == "" || ![get_property $pin is_clock] } {
         error "views: $clock is no clock pin in $model"
       }
+    }
+
+    # Pins against the abstract, supply pins included
+    set model_pins {}
+    foreach port [get_lib_pins -quiet $library/frl_tx/*] {
+      if { ![$port is_bus] } {
+        lappend model_pins [$port bus_name]
+      }
+    }
+    if { [lsort $model_pins] != $lef_pins } {
+      error "views: the pins of $library.lib differ from those of frl_tx.lef"
     }
 
     set arcs {}
@@ -194,14 +251,6 @@ foreach mode $::env(FRL_VIEWS_MODES) {
         dict lappend arcs [[$arc_set to] bus_name] "[[$arc_set from] bus_name] [$arc_set role]"
       }
     }
-    # Arcs by port group
-    set expected [list \
-      {vid_* isl_data* isl_valid isl_last} vclk setup \
-      {vid_* isl_data* isl_valid isl_last} vclk hold \
-      isl_ready vclk {Reg Clk to Q} \
-      {scdc_status* scdc_valid s_axi_awvalid s_axi_wvalid s_axi_arvalid} aclk setup \
-      {s_axi_rdata* s_axi_awready irq} aclk {Reg Clk to Q} \
-      {phy_lane* phy_ffe* phy_rate*} $link_source {Reg Clk to Q}]
     foreach {patterns clock role} $expected {
       set ports {}
       foreach port [get_lib_pins -quiet [lmap pattern $patterns {string cat $library/frl_tx/ $pattern}]] {
@@ -221,9 +270,12 @@ foreach mode $::env(FRL_VIEWS_MODES) {
       puts "views: $library, [llength $ports] ports $patterns: $role from $clock"
     }
 
+    # Clocks that do not run in the mode, such as the parked link source
     dict for {port port_arcs} $arcs {
-      if { [lsearch -glob $port_arcs "$parked_source *"] >= 0 } {
-        error "views: $port has an arc from the parked $parked_source in $model"
+      foreach source $foreign {
+        if { [lsearch -glob $port_arcs "$source *"] >= 0 } {
+          error "views: $port has an arc from $source, which does not run in $mode, in $model"
+        }
       }
     }
   }
