@@ -1,67 +1,497 @@
 Integration notes
 =================
 
-These notes are for the owner of the hub's top level. The block is placed
-twice, once for each output port, and each copy is independent.
+``frl_tx`` is the FRL transmit link layer of one HDMI 2.1 output port, and the
+hub places it twice, once for each output port. The block is 163.296 by
+102.060 um (``route_04``). Video, island packets, ``vclk`` and ``aclk`` enter
+on the north edge, the PHY lanes and the link clocks are on the south edge,
+and AXI4-Lite,
+SCDC, the interrupt and the test ports are on the west edge. The east edge
+has no pins. Signal pins are on M4 (west) and M5 (north and south), and the
+supply pins are on M9.
 
 Clocks
 ------
 
-* ``vclk`` and ``aclk`` come from the hub PLL. ``aclk`` must be ``vclk``
-  divided by two with rising edges aligned, because the block times paths
-  between them as synchronous.
-* The fabric's registers that drive and receive the video, island, AXI4-Lite
-  and SCDC ports must hang on the same balanced ``vclk`` and ``aclk`` trees as
-  the block's registers. The port budgets (380 ps on ``vclk``, 670 ps on
-  ``aclk``) count from the mean clock arrival at the block's registers.
-* ``lclk_hi`` and ``lclk_lo`` come from the Tx PHY and are asynchronous to the
-  hub clocks. Both must run whenever ``lclk_rst_n`` is high.
-* ``scan_clk`` and ``test_mode`` are for test only. In operation
-  ``test_mode``, ``scan_en`` and ``scan_in[7:0]`` are tied to 0, and
-  ``scan_out[7:0]`` is held low by a gate on ``test_mode``.
+.. list-table::
+   :header-rows: 1
 
-Resets
-------
+   * - clock
+     - pin
+     - frequency
+     - relation
+   * - ``vclk``
+     - north, M5
+     - 1188 MHz (841.75 ps)
+     - hub PLL
+   * - ``aclk``
+     - north, M5
+     - 594 MHz (1683.5 ps)
+     - ``vclk`` divided by 2, rising edges aligned at the block's pins
+   * - ``lclk_hi``
+     - south, M5
+     - 666.7 MHz at 4x12, 555.6 MHz at 4x10, 444.4 MHz at 4x8
+     - Tx PHY, asynchronous to ``vclk`` and ``aclk``
+   * - ``lclk_lo``
+     - south, M5
+     - 333.3 MHz at 4x6 and 3x6, 166.7 MHz at 3x3
+     - Tx PHY, asynchronous to ``vclk`` and ``aclk``
+   * - ``scan_clk``
+     - west, M4
+     - 100 MHz
+     - test only
 
-* At power-up, hold ``vclk_rst_n``, ``aclk_rst_n`` and ``lclk_rst_n`` low
-  together for at least 16 ``lclk_lo`` cycles with every clock running.
-* Each reset may be pulsed alone afterwards; the interface note gives the
-  effect of each.
-* After ``lclk_rst_n`` the block parks ``lclk`` on ``lclk_lo`` before it sets
-  ``phy_rate`` to 4x12, so ``lclk_lo`` must be running and stable at that
-  time. Do not assert ``lclk_rst_n`` while the PHY relocks ``lclk_lo``.
+The block declares ``aclk`` as a clock generated from ``vclk`` and times the
+paths between them as synchronous, so the two edges must be aligned at the
+pins. The fabric's registers on the video, island, AXI4-Lite and SCDC ports
+must hang on the same balanced ``vclk`` and ``aclk`` trees as the block's
+registers, because those port budgets count from the mean clock arrival at
+the block's registers (the arrivals are given under Figures).
 
-PHY
----
+``lclk`` is made inside the block by a glitch-free switch between
+``lclk_hi`` and ``lclk_lo``. Both PHY clocks must run whenever
+``lclk_rst_n`` is high, except the one that the PHY is relocking.
 
-The PHY must meet these rules, which the block relies on:
+Pins
+----
 
-* After every change of ``phy_rate``, including 4x6 to 3x6, ``phy_ready``
-  falls within 20 ns and stays low for at least 10 ns, then rises when the
-  clock of the new rate is stable.
-* Only the clock of the new rate may be disturbed while ``phy_ready`` is low.
-* The PHY samples ``phy_lane0`` to ``phy_lane3``, ``phy_lane_en``,
-  ``phy_ffe`` and ``phy_rate`` with its own clock at the die edge. They are
-  valid from half an ``lclk`` period after the edge at the ``lclk_hi`` or
-  ``lclk_lo`` pin.
-* The training time-out (``TRAIN_TIMEOUT``, default about 27.6 us) bounds the
-  wait for ``phy_ready``, so a relock must finish well within it.
+The modes are ``full`` (``lclk`` from ``lclk_hi``, 4x12 to 4x8),
+``fallback`` (``lclk`` from ``lclk_lo``, 4x6 to 3x3) and ``shift``
+(``scan_clk`` alone, ``test_mode`` high). A budget is the delay outside the
+block, maximum over minimum. It counts from the mean clock arrival at the
+block's registers, except on the PHY outputs in ``full`` and ``fallback``,
+which count from the rising edge at the ``lclk_hi`` or ``lclk_lo`` pin. In
+``shift`` every synchronous port has the tester's budget of 3 ns on
+``scan_clk``. The drivers are
+``BUFx4_ASAP7_75t_R`` on the clock pins and ``BUFx2_ASAP7_75t_R`` on every
+other input, and the loads are 5 fF, or 10 fF on the PHY outputs, in every
+mode.
+
+Positions are pin centres in um, from the die's west edge on the north and
+south edges and from its south edge on the west edge, as placed in the
+database of ``route_04``.
+
+.. list-table:: North edge, M5, west to east
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - position
+     - ``full``
+     - ``fallback``
+     - ``shift``
+     - driver or load
+   * - ``aclk``
+     - in
+     - 3.180
+     - clock
+     - clock
+     - unused
+     - BUFx4
+   * - ``aclk_rst_n``
+     - in
+     - 4.140
+     - asynchronous
+     - asynchronous
+     - asynchronous
+     - BUFx2
+   * - ``vid_data[35:0]``
+     - in
+     - 6.156 to 142.380
+     - ``vclk``, 380 / 0 ps
+     - ``vclk``, 380 / 0 ps
+     - 3 / 0 ns
+     - BUFx2
+   * - ``vclk``
+     - in
+     - 79.788
+     - clock
+     - clock
+     - unused
+     - BUFx4
+   * - ``vclk_rst_n``
+     - in
+     - 83.484
+     - asynchronous
+     - asynchronous
+     - asynchronous
+     - BUFx2
+   * - ``isl_data[63:0]``
+     - in
+     - 141.756 to 159.756
+     - ``vclk``, 380 / 0 ps
+     - ``vclk``, 380 / 0 ps
+     - 3 / 0 ns
+     - BUFx2
+   * - ``vid_valid``, ``vid_de``, ``vid_hsync``, ``vid_vsync``
+     - in
+     - 146.076 to 157.116, among the ``isl_data`` pins
+     - ``vclk``, 380 / 0 ps
+     - ``vclk``, 380 / 0 ps
+     - 3 / 0 ns
+     - BUFx2
+   * - ``isl_valid``, ``isl_last``
+     - in
+     - 160.044, 160.332
+     - ``vclk``, 380 / 0 ps
+     - ``vclk``, 380 / 0 ps
+     - 3 / 0 ns
+     - BUFx2
+   * - ``isl_ready``
+     - out
+     - 160.620
+     - ``vclk``, 380 / 0 ps
+     - ``vclk``, 380 / 0 ps
+     - 3 / 0 ns
+     - 5 fF
+
+.. list-table:: South edge, M5, west to east
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - position
+     - ``full``
+     - ``fallback``
+     - ``shift``
+     - driver or load
+   * - ``phy_lane0[17:0]``
+     - out
+     - 4.140 to 39.900
+     - ``lclk_hi``, 750 / 0 ps
+     - ``lclk_lo``, 1500 / 0 ps
+     - 3 / 0 ns
+     - 10 fF
+   * - ``phy_lane1[17:0]``
+     - out
+     - 43.884 to 77.628
+     - ``lclk_hi``, 750 / 0 ps
+     - ``lclk_lo``, 1500 / 0 ps
+     - 3 / 0 ns
+     - 10 fF
+   * - ``phy_rate[2:0]``
+     - out
+     - 78.636 to 79.308
+     - ``lclk_hi``, 750 / 0 ps
+     - ``lclk_lo``, 1500 / 0 ps
+     - 3 / 0 ns
+     - 10 fF
+   * - ``phy_lane_en[3:0]``
+     - out
+     - 79.644 to 80.652
+     - ``lclk_hi``, 750 / 0 ps
+     - ``lclk_lo``, 1500 / 0 ps
+     - 3 / 0 ns
+     - 10 fF
+   * - ``phy_ffe[7:0]``
+     - out
+     - 80.988 (bit 0) and 82.668 to 84.636, on both sides of the four pins
+       below
+     - ``lclk_hi``, 750 / 0 ps
+     - ``lclk_lo``, 1500 / 0 ps
+     - 3 / 0 ns
+     - 10 fF
+   * - ``lclk_hi``
+     - in
+     - 81.324
+     - clock of ``lclk``
+     - clock, switch side closed
+     - unused
+     - BUFx4
+   * - ``lclk_rst_n``
+     - in
+     - 81.660
+     - asynchronous
+     - asynchronous
+     - asynchronous
+     - BUFx2
+   * - ``lclk_lo``
+     - in
+     - 81.996
+     - clock, switch side closed
+     - clock of ``lclk``
+     - unused
+     - BUFx4
+   * - ``phy_ready``
+     - in
+     - 82.332
+     - asynchronous
+     - asynchronous
+     - asynchronous
+     - BUFx2
+   * - ``phy_lane2[17:0]``
+     - out
+     - 85.644 to 119.388
+     - ``lclk_hi``, 750 / 0 ps
+     - ``lclk_lo``, 1500 / 0 ps
+     - 3 / 0 ns
+     - 10 fF
+   * - ``phy_lane3[17:0]``
+     - out
+     - 123.372 to 159.132
+     - ``lclk_hi``, 750 / 0 ps
+     - ``lclk_lo``, 1500 / 0 ps
+     - 3 / 0 ns
+     - 10 fF
+
+.. list-table:: West edge, M4, north to south
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - position
+     - ``full``
+     - ``fallback``
+     - ``shift``
+     - driver or load
+   * - ``s_axi_awaddr[7:0]``, ``s_axi_awvalid`` in, ``s_axi_awready`` out
+     - in, out
+     - 96.252 to 98.892
+     - ``aclk``, 670 / 0 ps
+     - ``aclk``, 670 / 0 ps
+     - 3 / 0 ns
+     - BUFx2, 5 fF
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid`` in,
+       ``s_axi_wready`` out
+     - in, out
+     - 84.972 to 95.916
+     - ``aclk``, 670 / 0 ps
+     - ``aclk``, 670 / 0 ps
+     - 3 / 0 ns
+     - BUFx2, 5 fF
+   * - ``s_axi_bready`` in, ``s_axi_bresp[1:0]``, ``s_axi_bvalid`` out
+     - in, out
+     - 83.772 to 84.684
+     - ``aclk``, 670 / 0 ps
+     - ``aclk``, 670 / 0 ps
+     - 3 / 0 ns
+     - BUFx2, 5 fF
+   * - ``s_axi_araddr[7:0]``, ``s_axi_arvalid`` in, ``s_axi_arready`` out
+     - in, out
+     - 80.844 to 83.484
+     - ``aclk``, 670 / 0 ps
+     - ``aclk``, 670 / 0 ps
+     - 3 / 0 ns
+     - BUFx2, 5 fF
+   * - ``s_axi_rready`` in, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+       ``s_axi_rvalid`` out
+     - in, out
+     - 70.140 to 80.508
+     - ``aclk``, 670 / 0 ps
+     - ``aclk``, 670 / 0 ps
+     - 3 / 0 ns
+     - BUFx2, 5 fF
+   * - ``scdc_status[15:0]``, ``scdc_valid``
+     - in
+     - 23.148 to 32.556
+     - ``aclk``, 670 / 0 ps
+     - ``aclk``, 670 / 0 ps
+     - 3 / 0 ns
+     - BUFx2
+   * - ``irq``
+     - out
+     - 22.572
+     - ``aclk``, 670 / 0 ps
+     - ``aclk``, 670 / 0 ps
+     - 3 / 0 ns
+     - 5 fF
+   * - ``scan_clk``
+     - in
+     - 18.540
+     - unused
+     - unused
+     - clock
+     - BUFx4
+   * - ``test_mode``
+     - in
+     - 17.724
+     - held at 0
+     - held at 0
+     - held at 1
+     - BUFx2
+   * - ``scan_en``
+     - in
+     - 16.860
+     - held at 0
+     - held at 0
+     - 3 / 0 ns
+     - BUFx2
+   * - ``scan_in[7:0]``
+     - in
+     - 9.996 to 15.996
+     - tied to 0
+     - tied to 0
+     - 3 / 0 ns
+     - BUFx2
+   * - ``scan_out[7:0]``
+     - out
+     - 3.180 to 9.132
+     - low, no budget
+     - low, no budget
+     - 3 / 0 ns
+     - 5 fF
+
+The PHY outputs must be valid from half an ``lclk`` period after the rising
+edge at the ``lclk_hi`` or ``lclk_lo`` pin until that pin's next rising
+edge, because the PHY samples them with its own clock. The budget holds at
+the block's pins, so the wire from the pins to the PHY and the PHY's own
+clock arrival are the top's.
+
+Rules the block relies on
+-------------------------
+
+PHY:
+
+* After every change of ``phy_rate``, including 4x6 to 3x6 where no clock
+  relocks, ``phy_ready`` falls within 20 ns and stays low for at least
+  10 ns, then rises when the clock of the new rate is stable (Design review,
+  R17). A PHY that keeps ``phy_ready`` high ends the wait in a time-out, and
+  the link goes down.
+* Only the clock of the new rate is disturbed while ``phy_ready`` is low,
+  and ``phy_ready`` does not fall at other times. The block changes
+  ``phy_rate`` only while ``lclk`` runs from the other source.
+* A relock must end within the training time-out (``TRAIN_TIMEOUT``, by
+  default 1024 units of 16 ``aclk`` cycles, about 27.6 us), or the link goes
+  down. For a fallback without a lost pixel at 4K30, each rate step has
+  about 3.5 us for the relock and the sink's training together
+  (Baraboo-FRL plan, section FIFO depth and fallback outage).
+
+Resets:
+
+* At power-up ``vclk_rst_n``, ``aclk_rst_n`` and ``lclk_rst_n`` are held low
+  together for at least 16 ``lclk_lo`` cycles, with every clock running.
+* ``lclk_rst_n`` must not be asserted while the PHY relocks ``lclk_lo``
+  (``phy_ready`` low after a change to a low rate), because the reset moves
+  ``lclk`` to ``lclk_lo`` at once and nothing inside the block can wait for
+  the relock (Design review, R22).
+* Each reset acts at once when asserted and is released through a
+  two-stage synchronizer in its own domain. After power-up each reset can be
+  asserted alone, with the effects below.
+
+Test ports:
+
+* In operation ``test_mode`` and ``scan_en`` are held low and
+  ``scan_in[7:0]`` is tied low. ``scan_out[7:0]`` is then held low by its
+  ``test_mode`` gate. The ``full`` and ``fallback`` constraints assume these
+  levels.
+* On the tester ``test_mode`` stays high through every pattern, and
+  ``scan_en`` is high for shifting and low for the capture edge.
+
+.. list-table:: A reset of one domain alone (Baraboo-FRL interface, section Clocks and resets)
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``vclk_rst_n``
+     - The packer, the island intake and the vclk counters return to their
+       defaults and both FIFOs are flushed on both sides. ``isl_ready`` is
+       low and pixels offered are ignored. The link keeps its rate and
+       framing and sends GAP characters until the next super block, which
+       starts with SRL. The registers keep their values.
+   * - ``aclk_rst_n``
+     - The registers return to their defaults, so ``LINK_EN`` falls, and the
+       AXI4-Lite ready outputs and ``irq`` are low. The scheduler completes
+       the open block with GAP characters and its parity and stops. The
+       controller idles at the current rate, and the rate, the clock select
+       and ``phy_rate`` are kept. The video FIFO takes pixels until it is
+       full, and then drops and counts them.
+   * - ``lclk_rst_n``
+     - The scheduler, the lanes and the FIFO read sides return to their
+       defaults and both FIFOs are flushed on both sides. ``isl_ready`` is
+       low and ``phy_lane_en`` is 0. ``lclk`` moves to ``lclk_lo`` at once,
+       and once the switch reports it there, ``phy_rate`` is loaded with
+       4x12 and the lclk domain is released. The controller then waits for
+       ``phy_ready`` and selects ``lclk_hi``. Training restarts at 4x12 if
+       ``LINK_EN`` is set.
+
+``isl_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
+low while the logic behind them is in reset. They rise at the latest at the
+fourth clock edge after the reset input rises, and a transfer can be accepted
+in that cycle.
 
 Routing and power
 -----------------
 
-* Signals use M1 to M7. Every third M7 track is kept free of the block's
-  metal, power included, for the hub's port-to-port routes. The kept tracks
-  are the platform's M7 tracks at x = 0.016 + 0.576 n um from the block's
-  west edge (n = 0, 1, 2 and so on), over the whole block height.
-* M8 and M9 carry power only; the M9 straps are the block's supply pins.
-* The block's static IR drop share is stated with the sign-off figures in the
-  run records.
+The block's signals route on M2 to M7. The abstract blocks M1 to M9 over the
+whole block except the kept M7 tracks, so the hub's port-to-port routes can
+cross it only on those.
+
+The kept tracks are every third track of the platform's M7 grid, counted
+from the first track at the die's west edge. The M7 grid has a pitch of
+0.064 um and starts at x = 0.016 um, so the kept tracks lie at
+x = 0.016 + 0.192 n um (n = 0 to 850, 851 of 2,552 tracks) over the whole
+die height. No metal of the block, supply included, comes within M7 spacing
+(0.032 um) of them. The block must be placed so that its M7 grid falls on
+the top's M7 grid, which puts the kept tracks on the top's tracks.
+
+M8 and M9 carry the block's supply grid and no signals. M8 has horizontal
+straps inside the block. M9 has 19 VDD and 19 VSS vertical straps, 0.96 um
+wide and 8.64 um apart on each net, from y = 2.151 to 99.909 um. The first
+VSS strap is centred at x = 3.36 um and every VDD strap lies 2.16 um east of
+a VSS strap. These M9 straps are the block's VDD and VSS pins, and the top's
+grid connects to them.
+
+The static IR drop below the M9 pins, given under Figures, adds to the drop
+of the hub's grid at those pins, so the hub's own grid has only the rest of
+the hub's budget on each rail.
+
+Figures
+-------
+
+Every figure below comes from ``route_04`` and its sign-off run. A later run
+will replace the whole table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - conditions
+   * - static IR drop, VDD
+     - 1.39% (9.75 mV)
+     - bench workload (4K120 at 30 bpp on 4x12), 155.7 mW, TT at 0.70 V
+   * - static IR drop, VSS
+     - 1.08% (7.53 mV)
+     - as VDD
+   * - power
+     - 155.7 mW, of which 142.9 mW in the register files
+     - bench workload
+   * - mean ``vclk`` arrival at the block's registers
+     - 288.2 / 212.0 / 169.1 ps
+     - SS / TT / FF, ``full`` and ``fallback``
+   * - mean ``aclk`` arrival at the block's registers
+     - 159.9 / 115.5 / 91.0 ps
+     - SS / TT / FF, ``full`` and ``fallback``
+   * - mean ``scan_clk`` arrival at the block's registers
+     - 439.1 / 320.7 / 254.0 ps
+     - SS / TT / FF, ``shift``
+   * - sign-off
+     - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``
+     - ``shift`` with ``scan_en`` held at 1
+   * - open item
+     - ``scan_clk`` insertion in ``shift`` 484.2 to 492.7 ps against 350
+       and 400 ps, so the block is not signed off
+     - own clock check, SS
+
+Estimates
+---------
+
+The register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have a
+typical Liberty view only, which every corner reads. The constraints derate
+their cell delays by 10% each way in place of slow and fast views, and take
+their setup and hold checks as the typical view gives them. The following
+therefore rest on the typical view and are estimates:
+
+* the slack at SS and FF of every path to or from a register file, which
+  includes the FIFO write and read paths,
+* the register files' power, 142.9 of the 155.7 mW, which the typical view
+  gives at 0.70 V,
+* the static IR drop, which that power dominates.
 
 Views
 -----
 
-``make views`` writes the block's views from the routed database into
+``make views`` builds the hand-off views from the routed database into
 ``build/flow/views``. They are generated and not committed.
 
 .. list-table::
@@ -70,23 +500,31 @@ Views
    * - file
      - contents
    * - ``frl_tx.lef``
-     - abstract: the 339 pins, supply pins on M9, obstructions on every
-       layer that holds metal; on M7 the obstruction is cut into strips that
-       leave the kept tracks open
+     - abstract with the 339 pins (337 signal pins on M4 and M5, VDD and VSS
+       on M9) and obstructions on every layer that holds metal. On M7 the
+       obstruction is cut into strips that end one spacing short of each
+       kept track.
    * - ``frl_tx.v``
-     - gate netlist without filler, decap and tap cells
-   * - ``frl_tx_SS.spef``, ``_TT``, ``_FF``
-     - OpenRCX parasitics (the kit has one set of rules, so the three are
-       the same file)
-   * - ``frl_tx_full_SS.lib`` and so on
-     - timing model per mode (``full``, ``fallback``) and corner (SS, TT, FF)
+     - gate netlist without the physical-only cells
+   * - ``frl_tx_SS.spef``, ``frl_tx_TT.spef``, ``frl_tx_FF.spef``
+     - OpenRCX parasitics. The kit has one set of extraction rules, so the
+       three files are the same.
+   * - ``frl_tx.gds``
+     - routed layout. The register-file cells are empty, because the kit has
+       no layout for them.
+   * - ``frl_tx_{mode}_{corner}.lib``
+     - timing model for each mode (``full``, ``fallback``, ``shift``) at SS,
+       TT and FF, nine files
+   * - ``frl_tx_{mode}.sdc``
+     - constraints of each mode as one plain SDC file, with nothing sourced
+       and a written reason for every exception
 
-Each timing model is written in a session of its own, because with several
-corners loaded the fast model takes the slow corner's clock-to-output. The
-models are written without the SDC's driving cells, so the top counts its own
-drivers once. ``lclk`` is removed before the model is written, because
-``write_timing_model`` relates arcs only to clocks on ports; the PHY outputs
-are then related to ``lclk_hi`` (``full``) or ``lclk_lo`` (``fallback``), the
-pin that they are timed against. The models carry no OCV derate, and figures
-that depend on the register files rest on their typical-only view, so they
-are estimates. No ``shift`` model is written; the scan ports have no arcs.
+The models are written without the constraints' driving cells, so the top
+counts its own drivers once. ``lclk`` is internal, so in the ``full`` and
+``fallback`` models the PHY outputs are related to ``lclk_hi`` and
+``lclk_lo``, the pins that they are timed against. In ``shift``
+``scan_en`` is left free, so the capture paths under ``scan_clk`` are timed
+as well as the shift paths, between the trees of different functional
+clocks too. ``route_04`` was signed off with ``scan_en`` held at 1 in
+``shift``, and its views were written before the ``shift`` models, the GDS
+and the SDCs were added, so these have no routed figure yet.
