@@ -24,6 +24,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     create_clock -name lclk_scan -period [get_property [get_clocks scan_clk] period] -add $switch_output
     set_clock_uncertainty -setup 300 [get_clocks lclk_scan]
     set_clock_uncertainty -hold 8 [get_clocks lclk_scan]
+
+    # lclk_scan starts at the switch output without the time that scan_clk takes from its pin through the
+    # test muxes and the switch, about 200 ps at SS, so hold between the two reads that much too tight one
+    # way and too loose the other. The flow does not repair it. The ECO stage repairs those paths on the
+    # shift mode SDC, in which scan_clk passes the switch with its real arrival.
+    set_false_path -hold -from [get_clocks lclk_scan] -to [get_clocks scan_clk]
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks lclk_scan]
 }
 
 # scan_clk and the functional clocks reach the same registers through the test muxes, and test_mode lets
@@ -39,6 +46,19 @@ source $constraints_dir/asynchronous_inputs.tcl
 
 # CROSSINGS
 source $constraints_dir/crossings.tcl
+
+# GRAY POINTER BUSES (flow only)
+# Every bit of a pointer bus gets a data delay of at least 60 ps at the fast corner and at most 150 ps at the
+# slow one, so that the bits leave the repair matched and the hold of the same paths in a shift capture is met
+# without a buffer on one bit alone. The sign-off bound of one vclk period stays in the mode SDCs.
+set gray_floor 60
+set gray_bound 150
+foreach {source_clock pointer} [list vclk $video_write_pointer lclk $video_read_pointer \
+        vclk $island_write_count lclk $island_read_count] {
+    unset_path_exceptions -from [get_clocks $source_clock] -to $pointer
+    set_max_delay -ignore_clock_latency $gray_bound -from [get_clocks $source_clock] -to $pointer
+    set_min_delay -ignore_clock_latency $gray_floor -from [get_clocks $source_clock] -to $pointer
+}
 
 # LOCKUP LATCHES (flow only)
 # With scan_en free, the flow times the scan path through each lockup latch under the functional clocks of

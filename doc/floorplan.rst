@@ -107,8 +107,8 @@ spread evenly over their span on the layer's tracks.
      - ``phy_lane0`` to ``phy_lane3``
      - one quarter of the width each, lane 0 west
    * - south
-     - ``phy_rate``, ``phy_lane_en``, ``lclk_hi``, ``lclk_rst_n``,
-       ``lclk_lo``, ``phy_ready``, ``phy_ffe``
+     - ``phy_rate``, ``phy_lane_en``, ``lclk_hi``, ``scan_clk``,
+       ``lclk_rst_n``, ``lclk_lo``, ``phy_ready``, ``phy_ffe``
      - 6 um at the middle, beside the clock switch
    * - west
      - AXI4-Lite
@@ -117,11 +117,17 @@ spread evenly over their span on the layer's tracks.
      - ``scdc_status``, ``scdc_valid``, ``irq``
      - beside the south band, next to the row
    * - west
-     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - the south end
 
 No west pin stands beside the macro row, whose M4 obstructions would push its
 wires up to M5.
+
+``scan_clk`` stands at the south middle beside the link clocks, not with the
+other test pins. In ``shift`` every tree is balanced to the ``lclk`` tree
+behind the switch, the slowest, so the entry into the switch's test muxes
+sets the insertion of all of them. From the west edge that entry took about
+95 ps (``route_04``), and beside the switch it is one buffer.
 
 Kept M7 tracks
 --------------

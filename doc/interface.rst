@@ -233,7 +233,7 @@ Interrupt and test (west)
      - ``aclk``, registered, high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0
    * - ``scan_clk``
      - in
-     - scan clock, 100 MHz
+     - scan clock, 100 MHz; its pin is on the south edge beside ``lclk_hi``
    * - ``test_mode``
      - in
      - 1 puts ``scan_clk`` on every clock and opens every clock gate and

@@ -171,27 +171,29 @@ proc frl_balance::run {} {
 # SCAN CLOCK ENTRIES
 # In shift, scan_clk reaches the vclk and aclk registers through their test
 # muxes and the lclk registers through the clock switch's test muxes, and it
-# is one clock there, held to the same skew as any other. The entry whose
-# registers see it first gets delay buffers on its scan_clk input until the
-# mean arrivals of the three domains meet. The flow's session holds the flow
-# SDC, in which scan_clk stops at the switch output, so the arrivals are read
-# by flow/scan_clock_means.tcl in a session of its own, at the slow corner with
-# the shift mode SDC, on a copy of the database.
-proc frl_balance::scan_means {} {
+# is one clock there, held to one skew over all its sinks. The entries whose
+# latest registers see it first get delay buffers on their scan_clk input
+# until the latest arrivals of the three domains meet. Meeting at the latest
+# rather than the mean gives the same spread over the whole domain and keeps
+# each tree's insertion at the slowest tree's. The flow's session holds the
+# flow SDC, in which scan_clk stops at the switch output, so the arrivals are
+# read by flow/scan_clock_means.tcl in a session of its own, at the slow
+# corner with the shift mode SDC, on a copy of the database.
+proc frl_balance::scan_latest {} {
   set copy $::env(RESULTS_DIR)/4_1_cts_scan.odb
   write_db $copy
   set output [exec env FRL_ODB=$copy openroad -no_init -no_splash -threads 1 -exit $::frl_scan_means_script 2>@1]
-  set means [dict create]
+  set latest [dict create]
   foreach line [split $output \n] {
-    if {[regexp {^MEAN (\S+) ([-0-9.]+)$} $line -> domain value]} {
-      dict set means $domain $value
+    if {[regexp {^LATEST (\S+) ([-0-9.]+)$} $line -> domain value]} {
+      dict set latest $domain $value
     }
   }
-  if {[dict size $means] != 3} {
-    utl::error FLW 973 "Scan clock balance: no mean arrival for every domain:\n$output"
+  if {[dict size $latest] != 3} {
+    utl::error FLW 973 "Scan clock balance: no latest arrival for every domain:\n$output"
   }
   file delete $copy
-  return $means
+  return $latest
 }
 
 proc frl_balance::scan_clk {} {
@@ -203,12 +205,12 @@ proc frl_balance::scan_clk {} {
     lclk {u_clock_switch.u_hi_test_mux/B1 u_clock_switch.u_lo_test_mux/B1}]
   set index 0
   for {set round 0} {$round < 3} {incr round} {
-    set means [scan_means]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    lappend report "clock_balance: scan_clk round $round, mean arrivals [join [lmap {d m} $means {format {%s %.1f} $d $m}] {, }] ps"
+    set latest [scan_latest]
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    lappend report "clock_balance: scan_clk round $round, latest arrivals [join [lmap {d m} $latest {format {%s %.1f} $d $m}] {, }] ps"
     set padded 0
-    dict for {domain mean} $means {
-      set count [expr {int(round(($target - $mean) / $step))}]
+    dict for {domain arrival} $latest {
+      set count [expr {int(round(($target - $arrival) / $step))}]
       for {set k 0} {$k < $count} {incr k} {
         foreach pin_name [dict get $entries $domain] {
           lassign [split $pin_name /] inst_name pin

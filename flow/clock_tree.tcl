@@ -16,8 +16,8 @@ namespace eval frl_tree {
   variable block [ord::get_db_block]
   variable dbu [[ord::get_db_block] getDbUnitsPerMicron]
   variable db [ord::get_db]
-  variable trunk_master BUFx12f_ASAP7_75t_L
-  variable root_master BUFx16f_ASAP7_75t_L
+  variable trunk_master BUFx12f_ASAP7_75t_SL
+  variable root_master BUFx16f_ASAP7_75t_SL
   variable levels 4
   variable report {}
 }
@@ -305,9 +305,64 @@ lappend ::frl_tree_nets {*}[frl_tree::build lclk_trunk [frl_tree::net_of_output 
 lappend ::frl_tree_nets {*}[frl_tree::build vclk_trunk [frl_tree::net_of_output u_vclk_mux.u_mux]]
 
 # aclk's 300 registers lie in one strip, so the builder makes its whole tree.
-# scan_clk reaches the three test muxes and gets buffers of its own.
 lappend ::frl_tree_nets [[frl_tree::net_of_output u_aclk_mux.u_mux] getName]
-lappend ::frl_tree_nets [[[[ord::get_db_block] findBTerm scan_clk] getNet] getName]
+
+# SCAN CLOCK ENTRIES
+# Built over all four test mux inputs, the scan_clk tree was balanced to the
+# farthest, the aclk mux in the north-west corner, and reached the switch
+# beside its own pin 120 ps late, which every tree then carried in shift. Each
+# entry now takes scan_clk from a buffer of its own at the pin: the switch's
+# two test muxes share one, the vclk mux 100 um north gets one that drives
+# the whole way, which was 22 ps faster before routing than a chain, and the
+# aclk mux 175 um away gets a chain of trunk buffers at most 40 um apart, so
+# that the wire's resistance, which the estimate before routing gets least
+# right, sets little of the delay on which its balance rests. The entries are
+# balanced after the tree (flow/clock_balance.tcl).
+proc frl_tree::scan_entries {} {
+  variable block
+  variable trunk_master
+  variable report
+  set port [$block findBTerm scan_clk]
+  set port_net [$port getNet]
+  set entries [dict create]
+  foreach iterm [loads $port_net] {
+    switch [[$iterm getInst] getName] {
+      u_clock_switch.u_hi_test_mux -
+      u_clock_switch.u_lo_test_mux { dict lappend entries switch $iterm }
+      u_vclk_mux.u_mux { dict lappend entries vclk $iterm }
+      u_aclk_mux.u_mux { dict lappend entries aclk $iterm }
+      default { utl::error FLW 966 "scan_clk drives [[$iterm getInst] getName], not a test mux." }
+    }
+  }
+  if {[dict size $entries] != 3 || [llength [dict get $entries switch]] != 2} {
+    utl::error FLW 967 "scan_clk does not reach the switch's two test muxes and the vclk and aclk muxes."
+  }
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 2.0]}]
+  set spacing [ord::microns_to_dbu 40.0]
+  dict for {entry iterms} $entries {
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    set net [buffer scan_clk_$entry $trunk_master $x $y $port_net]
+    lassign [point [lindex $iterms 0]] mx my
+    set steps 0
+    if {$entry == "aclk"} {
+      set steps [expr {int(ceil(double(abs($mx - $x) + abs($my - $y)) / $spacing)) - 1}]
+    }
+    for {set step 1} {$step <= $steps} {incr step} {
+      set bx [expr {round($x + double($mx - $x) * $step / ($steps + 1))}]
+      set by [expr {round($y + double($my - $y) * $step / ($steps + 1))}]
+      set net [buffer scan_clk_${entry}_$step $trunk_master $bx $by $net]
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    lappend report [format "clock_tree: scan_clk entry %s, %d chain buffers" $entry $steps]
+  }
+}
+frl_tree::scan_entries
 
 foreach line $frl_tree::report {
   puts $line

@@ -67,7 +67,7 @@ export MAX_ROUTING_LAYER = M7
 # CLOCK TREE
 # ps, the library's time unit
 export HOLD_SLACK_MARGIN = 20
-export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL       = $(FRL_ROOT)/flow/cts.tcl
 export POST_CTS_TCL      = $(FRL_ROOT)/flow/post_cts.tcl
 

@@ -7,13 +7,24 @@ set_wire_rc -clock -layer M5
 # Placement already put them there; this only corrects what later steps moved.
 source [file join [file dirname [info script]] clock_sources.tcl]
 
-# SWITCH SIZES
-# The switch's test muxes (AO22x1 in the RTL) drove their four clock pins with 64 ps of slew and 57 ps of
-# delay at SS, and with the ICG and the OR they start lclk's insertion, which missed 400 ps by 27.6 ps
-# (runs/route_02.rst). The muxes and the OR get the next size up.
-replace_cell u_clock_switch.u_hi_test_mux AO22x2_ASAP7_75t_R
-replace_cell u_clock_switch.u_lo_test_mux AO22x2_ASAP7_75t_R
-replace_cell u_clock_switch.u_output OR2x4_ASAP7_75t_R
+# CLOCK CELLS IN SLVT
+# lclk reached its sinks 398.3 ps after its pins at SS (runs/route_04.rst), against 400 ps, and scan_clk,
+# which enters ahead of the same cells, missed by 85 to 93 ps. Every cell that carries a clock gets its
+# SLVT twin, a size up where the RTL's cell drove four clock pins with a slow edge (the switch's test
+# muxes and its OR), and the trunk and the tree builder use SLVT buffers as well.
+replace_cell u_clock_switch.u_hi_test_mux AO22x2_ASAP7_75t_SL
+replace_cell u_clock_switch.u_lo_test_mux AO22x2_ASAP7_75t_SL
+replace_cell u_clock_switch.u_output OR2x4_ASAP7_75t_SL
+replace_cell u_vclk_mux.u_mux AO22x2_ASAP7_75t_SL
+replace_cell u_aclk_mux.u_mux AO22x2_ASAP7_75t_SL
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
+    replace_cell [$inst getName] ICGx1_ASAP7_75t_SL
+    incr clock_gates
+  }
+}
+puts "cts: $clock_gates clock gates in SLVT"
 
 # SCAN CHAINS
 # Stitched by location on the placed flops, before the trees, so that the

@@ -109,11 +109,14 @@ place_edge north $north_layer [port_names isl_data* isl_valid isl_last isl_ready
 # SOUTH EDGE
 # Lane k takes the k-th quarter of the edge, west to east. The link clocks,
 # reset and PHY control pins sit at the middle, beside the clock switch.
+# scan_clk stands between the two link clocks: in shift it enters the lclk
+# tree through the switch's test muxes, and every other tree is balanced to
+# that tree's arrival, so its pin goes where that entry is shortest.
 set south_layer M5
 set quarter [expr {($core_x1 - $core_x0) / 4.0}]
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 set phy_control [port_names phy_rate* phy_lane_en* phy_ffe*]
-set center_pins [concat [lrange $phy_control 0 7] [port_names lclk_hi lclk_rst_n lclk_lo phy_ready] \
+set center_pins [concat [lrange $phy_control 0 7] [port_names lclk_hi scan_clk lclk_rst_n lclk_lo phy_ready] \
   [lrange $phy_control 8 end]]
 
 for { set lane 0 } { $lane < 4 } { incr lane } {
@@ -136,7 +139,7 @@ set west_layer M4
 set axi [port_names s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*]
 place_edge west $west_layer $axi [expr {$core_y1 - 1.0}] [expr {$row_y1 + 2.0}]
 place_edge west $west_layer [port_names scdc_status* scdc_valid irq] [expr {$row_y0 - 2.0}] [expr {$row_y0 - 12.0}]
-place_edge west $west_layer [port_names scan_clk test_mode scan_en scan_in* scan_out*] \
+place_edge west $west_layer [port_names test_mode scan_en scan_in* scan_out*] \
   [expr {$row_y0 - 16.0}] [expr {$core_y0 + 1.0}]
 
 # EVERY PORT PLACED

@@ -1,8 +1,9 @@
 # SCAN CLOCK MEAN ARRIVALS
 # Run by flow/clock_balance.tcl in a session of its own on FRL_ODB: the slow
 # corner, the shift mode SDC read after the tree, placement parasitics with the
-# tree stage's clock wire setting. Prints 'MEAN domain ps' for the registers
-# under the vclk and aclk test muxes and under the clock switch's output.
+# tree stage's clock wire setting. Prints 'MEAN domain ps' and 'LATEST domain
+# ps' for the registers under the vclk and aclk test muxes and under the clock
+# switch's output.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2*.lib*]
@@ -70,11 +71,16 @@ proc sinks_under {inst_name} {
 lassign [::clock_arrival::measure scan_clk] name pins means
 foreach {domain inst_name} {vclk u_vclk_mux.u_mux aclk u_aclk_mux.u_mux lclk u_clock_switch.u_output} {
   set sum 0.0
+  set latest ""
   set count 0
   foreach pin_name [sinks_under $inst_name] {
     set pin [get_pins -quiet $pin_name]
     if {$pin != "" && [dict exists $pins $pin]} {
-      set sum [expr {$sum + [lindex [dict values [dict get $pins $pin]] 0]}]
+      set arrival [lindex [dict values [dict get $pins $pin]] 0]
+      set sum [expr {$sum + $arrival}]
+      if {$latest == "" || $arrival > $latest} {
+        set latest $arrival
+      }
       incr count
     }
   }
@@ -83,4 +89,5 @@ foreach {domain inst_name} {vclk u_vclk_mux.u_mux aclk u_aclk_mux.u_mux lclk u_c
     exit 1
   }
   puts [format "MEAN %s %.1f" $domain [expr {[sta::time_sta_ui [expr {$sum / $count}]]}]]
+  puts [format "LATEST %s %.1f" $domain [sta::time_sta_ui $latest]]
 }

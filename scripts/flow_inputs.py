@@ -9,7 +9,8 @@ import sys
 # ORFS and our stage hooks decide what to rerun by file dates. A new checkout
 # dates every file anew, so before a run we give each input whose content is
 # unchanged since the last good run the date it had then. An edited file keeps
-# its new date and its stage reruns.
+# its new date and its stage reruns. Comment lines and blank lines do not
+# count as content, so that a reworded comment reruns nothing.
 
 INPUTS = ["design.json", "rtl", "constraints", "flow"]
 
@@ -27,8 +28,18 @@ def input_files(root):
     return files
 
 
+COMMENT_MARKS = {".tcl": "#", ".sdc": "#", ".mk": "#", ".py": "#", ".ys": "#",
+                 ".v": "//", ".sv": "//", ".vh": "//"}
+
+
 def digest(path):
-    return hashlib.sha1(path.read_bytes()).hexdigest()
+    data = path.read_bytes()
+    mark = COMMENT_MARKS.get(path.suffix)
+    if mark is not None:
+        lines = data.decode("utf-8", errors="surrogateescape").splitlines()
+        kept = [line.rstrip() for line in lines if line.strip() and not line.lstrip().startswith(mark)]
+        data = "\n".join(kept).encode("utf-8", errors="surrogateescape")
+    return hashlib.sha1(data).hexdigest()
 
 
 def main():
