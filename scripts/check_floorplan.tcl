@@ -282,12 +282,12 @@ check keep_outs {
 
 # PIN EDGES
 # Lanes 0 to 3 run west to east on the south edge with the link clocks
-# between lanes 1 and 2.
+# and scan_clk between lanes 1 and 2.
 check pin_edges {
   set edges {
     north {vid_* isl_* vclk aclk vclk_rst_n aclk_rst_n}
-    south {phy_* lclk_hi lclk_lo lclk_rst_n}
-    west {s_axi_* scdc_* irq scan_* test_mode}
+    south {phy_* lclk_hi lclk_lo lclk_rst_n scan_clk}
+    west {s_axi_* scdc_* irq scan_in* scan_out* scan_en test_mode}
   }
   set problems {}
   set spans {}
