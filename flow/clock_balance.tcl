@@ -210,7 +210,11 @@ proc frl_balance::scan_clk {} {
     lappend report "clock_balance: scan_clk round $round, latest arrivals [join [lmap {d m} $latest {format {%s %.1f} $d $m}] {, }] ps"
     set padded 0
     dict for {domain arrival} $latest {
-      set count [expr {int(round(($target - $arrival) / $step))}]
+      # Only whole buffers that fit below the target go in: the tree that sets
+      # the target is the slowest one only if no entry passes it. Rounded up,
+      # the aclk entry ended 7 ps past it before routing and 15 ps past the
+      # other trees after (route_05).
+      set count [expr {int(floor(($target - $arrival) / $step))}]
       for {set k 0} {$k < $count} {incr k} {
         foreach pin_name [dict get $entries $domain] {
           lassign [split $pin_name /] inst_name pin
