@@ -44,8 +44,8 @@ foreach pin [all_registers -clock_pins] {
 source [file join [file dirname [info script]] clock_trees.tcl]
 
 # CLOCK PATH OF ONE SINK
-# The expanded clock path of a timing path that the sink launches, or else of one that it captures in a
-# hold check, whose capture clock is also the late one. Each line is the increment at a cell output (its
+# The expanded clock path of a timing path that the sink launches, or else (for a crossing bound without
+# clock latency) of one that it captures in a hold check, whose capture clock is also the late one. Each line is the increment at a cell output (its
 # input wire and its arc) or at the sink (the last wire). Returns {increment pin cell} lines from the
 # clock port down to the sink, and the source latency.
 proc clock_path { sink } {
@@ -54,7 +54,8 @@ proc clock_path { sink } {
   report_checks -from $pin -path_delay max -unconstrained -format full_clock_expanded -digits 3
   set text [sta::redirect_string_end]
   set found [find_sink_lines $text $sink]
-  if { $found != "" } {
+  # A path under set_max_delay -ignore_clock_latency starts at the sink with no clock path above it.
+  if { $found != "" && [llength [lindex $found 0]] > 1 } {
     return $found
   }
   set inst [get_cells -of_objects $pin]
