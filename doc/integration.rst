@@ -3,7 +3,7 @@ Integration notes
 
 ``frl_tx`` is the FRL transmit link layer of one HDMI 2.1 output port, and the
 hub places it twice, once for each output port. The block is 163.296 by
-102.060 um (``route_04``). Video, island packets, ``vclk`` and ``aclk`` enter
+102.060 um (``route_05``). Video, island packets, ``vclk`` and ``aclk`` enter
 on the north edge, the PHY lanes and the link clocks are on the south edge,
 and AXI4-Lite,
 SCDC, the interrupt and the test ports are on the west edge. The east edge
@@ -69,7 +69,7 @@ mode.
 
 Positions are pin centres in um, from the die's west edge on the north and
 south edges and from its south edge on the west edge, as placed in the
-database of ``route_04``.
+database of ``route_05``.
 
 .. list-table:: North edge, M5, west to east
    :header-rows: 1
@@ -171,21 +171,21 @@ database of ``route_04``.
      - 10 fF
    * - ``phy_rate[2:0]``
      - out
-     - 78.636 to 79.308
+     - 78.636 to 79.260
      - ``lclk_hi``, 750 / 0 ps
      - ``lclk_lo``, 1500 / 0 ps
      - 3 / 0 ns
      - 10 fF
    * - ``phy_lane_en[3:0]``
      - out
-     - 79.644 to 80.652
+     - 79.596 to 80.556
      - ``lclk_hi``, 750 / 0 ps
      - ``lclk_lo``, 1500 / 0 ps
      - 3 / 0 ns
      - 10 fF
    * - ``phy_ffe[7:0]``
      - out
-     - 80.988 (bit 0) and 82.668 to 84.636, on both sides of the four pins
+     - 80.844 (bit 0) and 82.764 to 84.636, on both sides of the five pins
        below
      - ``lclk_hi``, 750 / 0 ps
      - ``lclk_lo``, 1500 / 0 ps
@@ -193,28 +193,35 @@ database of ``route_04``.
      - 10 fF
    * - ``lclk_hi``
      - in
-     - 81.324
+     - 81.180
      - clock of ``lclk``
      - clock, switch side closed
      - unused
      - BUFx4
+   * - ``scan_clk``
+     - in
+     - 81.468
+     - unused
+     - unused
+     - clock
+     - BUFx4
    * - ``lclk_rst_n``
      - in
-     - 81.660
+     - 81.804
      - asynchronous
      - asynchronous
      - asynchronous
      - BUFx2
    * - ``lclk_lo``
      - in
-     - 81.996
+     - 82.140
      - clock, switch side closed
      - clock of ``lclk``
      - unused
      - BUFx4
    * - ``phy_ready``
      - in
-     - 82.332
+     - 82.428
      - asynchronous
      - asynchronous
      - asynchronous
@@ -295,37 +302,30 @@ database of ``route_04``.
      - ``aclk``, 670 / 0 ps
      - 3 / 0 ns
      - 5 fF
-   * - ``scan_clk``
-     - in
-     - 18.540
-     - unused
-     - unused
-     - clock
-     - BUFx4
    * - ``test_mode``
      - in
-     - 17.724
+     - 18.540
      - held at 0
      - held at 0
      - held at 1
      - BUFx2
    * - ``scan_en``
      - in
-     - 16.860
+     - 17.676
      - held at 0
      - held at 0
      - 3 / 0 ns
      - BUFx2
    * - ``scan_in[7:0]``
      - in
-     - 9.996 to 15.996
+     - 10.428 to 16.764
      - tied to 0
      - tied to 0
      - 3 / 0 ns
      - BUFx2
    * - ``scan_out[7:0]``
      - out
-     - 3.180 to 9.132
+     - 3.180 to 9.516
      - low, no budget
      - low, no budget
      - 3 / 0 ns
@@ -438,8 +438,9 @@ the hub's budget on each rail.
 Figures
 -------
 
-Every figure below comes from ``route_04`` and its sign-off run. A later run
-will replace the whole table.
+Every figure below comes from ``route_05`` (one ``make signoff`` from a
+clean clone of commit 94a2f28) and its sign-off run. A later run will replace
+the whole table.
 
 .. list-table::
    :header-rows: 1
@@ -448,29 +449,34 @@ will replace the whole table.
      - value
      - conditions
    * - static IR drop, VDD
-     - 1.39% (9.75 mV)
-     - bench workload (4K120 at 30 bpp on 4x12), 155.7 mW, TT at 0.70 V
+     - 1.39% (9.76 mV)
+     - bench workload (4K120 at 30 bpp on 4x12), 156.8 mW, TT at 0.70 V
    * - static IR drop, VSS
      - 1.08% (7.53 mV)
      - as VDD
    * - power
-     - 155.7 mW, of which 142.9 mW in the register files
+     - 156.8 mW, of which 142.9 mW in the register files
      - bench workload
    * - mean ``vclk`` arrival at the block's registers
-     - 288.2 / 212.0 / 169.1 ps
+     - 232.8 / 179.1 / 150.4 ps
      - SS / TT / FF, ``full`` and ``fallback``
    * - mean ``aclk`` arrival at the block's registers
-     - 159.9 / 115.5 / 91.0 ps
+     - 124.0 / 95.9 / 81.0 ps
      - SS / TT / FF, ``full`` and ``fallback``
    * - mean ``scan_clk`` arrival at the block's registers
-     - 439.1 / 320.7 / 254.0 ps
+     - 306.1 / 234.1 / 195.3 ps
      - SS / TT / FF, ``shift``
+   * - mean ``lclk`` arrival at the block's registers
+     - 279.3 / 213.8 / 178.5 ps
+     - SS / TT / FF, ``full``, from the ``lclk_hi`` pin
    * - sign-off
-     - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``
-     - ``shift`` with ``scan_en`` held at 1
-   * - open item
-     - ``scan_clk`` insertion in ``shift`` 484.2 to 492.7 ps against 350
-       and 400 ps, so the block is not signed off
+     - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``, 29 checks with
+       ``--release``
+     - ``shift`` with ``scan_en`` free, capture timed
+   * - open items
+     - ``aclk`` insertion under ``scan_clk`` 363.5 ps against 350 ps, and
+       ``scan_clk`` skew over every sink 297.6 ps against 80 ps, so the block
+       is not signed off
      - own clock check, SS
 
 Estimates
@@ -484,7 +490,7 @@ therefore rest on the typical view and are estimates:
 
 * the slack at SS and FF of every path to or from a register file, which
   includes the FIFO write and read paths,
-* the register files' power, 142.9 of the 155.7 mW, which the typical view
+* the register files' power, 142.9 of the 156.8 mW, which the typical view
   gives at 0.70 V,
 * the static IR drop, which that power dominates.
 
@@ -525,6 +531,4 @@ counts its own drivers once. ``lclk`` is internal, so in the ``full`` and
 ``lclk_lo``, the pins that they are timed against. In ``shift``
 ``scan_en`` is left free, so the capture paths under ``scan_clk`` are timed
 as well as the shift paths, between the trees of different functional
-clocks too. ``route_04`` was signed off with ``scan_en`` held at 1 in
-``shift``, and its views were written before the ``shift`` models, the GDS
-and the SDCs were added, so these have no routed figure yet.
+clocks too.

@@ -151,3 +151,13 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,859
      - ``route_04.rst``
+   * - route_05
+     - 94a2f28, one ``make signoff`` from a clean clone
+     - GDS, hold ECO and ``signoff run``: PASS
+     - +34.0 (``full``, SS, sign-off)
+     - 0.0
+     - +5.0 (FF, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,858
+     - ``route_05.rst``

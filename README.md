@@ -10,78 +10,90 @@ rate down from 4x12 to 3x3 Gbps on failure, switching the link clock without a
 glitch while the video FIFO keeps filling. The block, `frl_tx`, is hardened
 flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed frl_tx](runs/images/route_04.png)
+![routed frl_tx](runs/images/route_05.png)
 
 ## Status
 
-The block is not signed off. The latest routed run, `route_04`
-(`runs/route_04.rst`), went from the tree stage through the hold ECO to GDS,
-and `signoff run` in `full`, `fallback` and `shift` gives **SIGNOFF PASS**
-(28 checks passed) on its database, built by the flow of commit 430f0d5 and
-signed off with the SDCs of commit 5dceddb. One own
-check still misses: `scan_clk` insertion in `shift` (`clock-check`, listed in
-`signoff/pending`). Figures below come from `route_04` and its own checks;
-its record names the commits that produced it.
+The block is **not signed off**: `signoff run` gives **SIGNOFF PASS** (28
+checks, and 29 with `--release`), but two own clock checks miss in `shift`,
+listed in `signoff/pending`.
+
+Every figure below comes from run `route_05` (`runs/route_05.rst`): one
+`make signoff` from a clean clone of commit 94a2f28 with an empty `build/`
+and 8 threads, through the hold ECO, GDS, `signoff run signoff/frl_tx.toml
+--record` in `full`, `fallback` and `shift`, and the own checks. The hand-off
+views were built from its database with `make views`.
 
 **RTL freeze**: the RTL was frozen at efcde84. One change followed, with its
 reason from a report: 297198c registers the packer's character hits once, so
-that sign-off's `rtl` check can pair every register (it reported 66 packer
-registers without a partner). Later RTL changes need a reason from a report,
-a review or a failing test.
+that sign-off's `rtl` check can pair every register. Later RTL changes need a
+reason from a report, a review or a failing test.
 
-| target | specification | measured |
+| target | specification | measured (`route_05`) |
 |---|---|---|
-| setup, every mode and corner after routing | met | met; worst +10.5 ps (`full` and `fallback`, SS, a lockup latch path), TNS 0 |
-| hold, every mode and corner after routing | met | met; worst +8.7 ps (FF), +19.7 ps (TT), +25.5 ps (SS, `shift`), TNS 0 |
-| slew, capacitance, port buffers | Liberty and SDC limits | met; worst slew 304.5 ps at SS against 320 ps |
-| clock skew | 80 ps | own `clock-check`, SS, extracted: `aclk` 13.7 ps, `lclk` 28.7 ps, `vclk` 48.8 ps in every mode |
-| clock insertion | 350 ps; 400 ps `lclk` | `aclk` 176.7 ps, `lclk` 398.3 ps, `vclk` 338.4 ps in `full`; 484.2 to 492.7 ps under `scan_clk` in `shift` (miss) |
+| setup, every mode and corner after routing | met | met; worst +34.0 ps (SS, a lockup latch under its bound in `full` and `fallback`), worst register to register +160.8 ps (`vclk`); TNS 0 |
+| hold, every mode and corner after routing | met | met; worst +5.0 ps (FF, register file write data, above its 50 ps requirement), +21.2 ps (TT), +33.8 ps (SS); TNS 0 |
+| `shift` capture paths between trees | met | timed since this run (`scan_en` free); no miss, closest +13.4 ps (FF) |
+| slew, capacitance, port buffers | Liberty and SDC limits | met; worst slew 289.4 ps at SS against 320 ps |
+| clock skew per domain and mode | 80 ps | `aclk` 26.7 ps, `lclk` 39.1 ps, `vclk` 45.4 ps; under `scan_clk` 63.7 ps over the three trees, 297.6 ps over every sink with the clock switch's six registers (miss) |
+| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 149.8 ps, `lclk` 319.1 ps, `vclk` 268.4 ps (`fallback` alike); under `scan_clk`: `aclk` 363.5 ps (miss), `lclk` 348.8 ps, `vclk` 345.2 ps |
 | static IR drop | 2.5% per rail | 1.39% VDD, 1.08% VSS (sign-off, bench workload) |
-| DRC, LVS | clean | 0 DRC on the 38 windows the deck ran; 0 shorts, 0 opens, 0 unlabelled ports (no LVS deck in the kit: metal traced to pins) |
+| DRC, LVS | clean | 0 DRC on the deck's windows; 0 shorts, 0 opens, 0 unlabelled ports (no LVS deck in the kit: metal traced to pins) |
 | routing | no overflow; signals to M7, M8 and M9 power | 0 overflow, 0 detailed route violations; signals up to M7, supply pins on M9 |
-| outline | 1.6:1 | die 163.296 by 102.060 um (16,666.0 um2), core 158.976 by 97.740 um (15,538.3 um2) |
-| starting utilization | 53% | 53.46% (`make utilization-check`); 57.0% after routing |
-| cells | about 50,000 (estimate) | 19,790 at synthesis, 26,099 placed after routing |
-| SLVT share of cells | at most 35% | 6.09% |
-| power | no limit | 155.7 mW on the bench workload |
-| switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles, at least 1,000 switches each way at six source pairs |
+| die area | at most 16,667 um2, 1.6:1 | 163.296 by 102.060 um = 16,666.0 um2; core 158.976 by 97.740 um |
+| starting utilization | 53% | 53.46%; 57.0% after routing |
+| cells | 40,000 planned | 19,790 at synthesis, 26,111 placed after routing |
+| SLVT share of cells | at most 35% | 8.65% |
+| power | no limit | 156.8 mW on the bench workload (142.9 mW in the register files' typical views) |
+| switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles, at six source pairs |
 | four-state run after reset | no control output unknown | RTL, synthesized and final netlist: none |
-| Gray pointer buses | 841.75 ps delay, 150 ps skew | 211.3 ps, 142.4 ps (video read) on the routed database |
-| scan shift through all 8 chains | passes | passes on the `route_04` database; fails on a cut chain as meant |
+| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 166.7 ps delay, 88.4 ps skew (video read) |
+| scan shift through all 8 chains | passes | passes; fails on a cut chain as meant |
 | bench `lost_pixels`, `lane_bubbles` (4K120 at 4x12) | 0, 0 | 0, 0 |
-| mutants caught | 26 of 30, 14 of 20 in control | passed in the sign-off run (93.3%, control 100%) |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (sign-off run) |
+| mutants caught | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control (100%) |
+| coverage | 90% of lines and branches | 99.7% of lines (1,071 of 1,074), 99.0% of branches (577 of 583) |
 
 ## Closed and open
 
 Closed:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`,
-  `doc/constraints.rst`, `doc/floorplan.rst`), review table R1 to R24
-  (`doc/design_review.rst`), integration notes.
+  `doc/constraints.rst`, `doc/floorplan.rst`), review table R1 to R25
+  (`doc/design_review.rst`), integration notes for the hub's top owner
+  (`doc/integration.rst`).
 - Murphi models of the rate change and the read pipeline (`make model`), the
   Python reference model and its fixed cases (`make cases`).
 - RTL of every unit at full size with unit benches; the top-level testbench
   with 12 runs, passing, and mutants and coverage in CI. RTL freeze.
-- Constraints for `full`, `fallback` and `shift`, with the scan ports held
-  and the lockup latches bounded in operation; the flow from synthesis to
-  GDS with our own floorplan, macro, pin, power grid, M7 track, scan
-  replacement and stitching, clock trunk, group balance and repair hooks; the
-  CI floorplan check.
+- Constraints for `full`, `fallback` and `shift`; `shift` times shift and
+  capture on `scan_clk`. The flow from synthesis to GDS with our own
+  floorplan, macro, pin, power grid, M7 track, scan replacement and stitching,
+  clock trunk, scan entry and group balance and repair hooks; the CI
+  floorplan check. Stages rerun only when their inputs' content changes.
 - The hold ECO stage on the routed database (`make eco`, run by `make
-  final`): hold met in every mode and corner.
-- `make signoff` rebuilds to GDS, runs `signoff run` with `--record` and the
-  own checks on the routed database.
-- Hand-off views (`make views`): abstract, netlist, parasitics and timing
-  models per mode and corner (`doc/integration.rst`).
+  final`), at FF and SS in every mode.
+- `make signoff` from a clean clone: GDS, `signoff run --record` and the own
+  checks and reports, with `route_05` as its record.
+- Hand-off views (`make views`): abstract LEF, netlist, SPEF per corner, GDS,
+  timing models per mode and corner, and a plain SDC per mode with a reason
+  above every exception, each read back by `make views-check`.
 
-Open (each with its figure in `signoff/pending` or the run record):
+Open (each with its figure in `signoff/pending` and `runs/route_05.rst`):
 
-- `scan_clk` insertion in `shift` (484.2 to 492.7 ps against 350 and
-  400 ps): every tree is brought to `lclk` behind the switch, and the path
-  from the `scan_clk` pin on the west edge to the test muxes adds about
-  95 ps.
-- `lclk` insertion in `full` (398.3 ps) has 1.7 ps to spare.
+- `aclk` insertion under `scan_clk` in `shift`, 363.5 ps against 350 ps:
+  the scan entry balance put one buffer too many on the `aclk` entry. The
+  balance now stops at the last whole buffer below its target (b1e0504); no
+  clean run has been made with it yet. This is the third attempt on the
+  `scan_clk` insertion, after the switch cell sizes (`route_04`) and the
+  SLVT clock cells with `scan_clk` beside the switch (`route_05`).
+- `scan_clk` skew over every sink in `shift`, 297.6 ps against 80 ps: the
+  clock switch's six registers (two flops and a lockup latch on each side)
+  hang on the test muxes' outputs ahead of the switch and see `scan_clk`
+  about 66 ps after its pin, while every tree sees it after 300 to 364 ps.
+  Over the three trees alone it is 63.7 ps. No fix has been tried; one would
+  have to delay those registers' clock by about 230 ps in operation too.
+- The register file views are typical only (derated 10%), so every figure
+  that rests on them (hold at their inputs, power, IR drop) is an estimate.
 
 ## Use
 
@@ -95,7 +107,9 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make report-modes` | setup WNS per clock in each mode on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow stages, each saving its database under `build/flow`; `eco` repairs hold on the routed database and routes the new cells; `final` gives `6_final.odb` and `6_final.gds` |
-| `make views` | the hand-off views in `build/flow/views`: abstract LEF, netlist, SPEF and timing models per mode and corner |
+| `make views` | the hand-off views in `build/flow/views`: abstract LEF, netlist, SPEF per corner, GDS, timing models per mode and corner, and a plain SDC per mode; each is read back (`make views-check`) |
+| `make views-check-bad` | the read-back check on five damaged views, each of which it must reject |
+| `make clock-split`, `make worst-paths`, `make capture-pairs` | reports on the routed database (insertion by stage, three worst paths per clock and mode, shift hold by tree pair); `make signoff` runs them after the own checks |
 | `make signoff` | everything stale to GDS, then `signoff run signoff/frl_tx.toml --record` and the own checks on the routed database (`make own-signoff`) |
 | `make final-image` | the routed layout picture |
 | `make model` | both Murphi models (outside CI) |
