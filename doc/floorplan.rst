@@ -377,6 +377,37 @@ the core edge at its pins: the switch to the middle of the south edge, the
 vclk and aclk muxes under their north pins. Detailed placement legalizes
 them. The move left the placed timing within a few picoseconds.
 
+Clock trees
+-----------
+
+``lclk`` and ``vclk`` each get a designed trunk (``flow/clock_tree.tcl``): a
+root buffer beside the source, an H-tree of four levels over the sinks'
+box, and 16 taps, below which the tree builder makes the local trees; early
+tap groups then get delay buffers (``flow/clock_balance.tcl``). The builder
+makes the whole ``aclk`` tree. Every cell that carries a clock is SLVT,
+because the insertion targets bind: the switch's test muxes, gates and OR,
+the ``vclk`` and ``aclk`` test muxes, the trunk and the builder's buffers
+(``flow/cts.tcl``).
+
+In ``shift`` one clock reaches every tree, so the insertion of all of them
+is set by the slowest, ``lclk`` behind the switch:
+
+- Each test mux takes ``scan_clk`` from a buffer of its own at the pin. The
+  switch's pair sits beside it, the ``vclk`` mux 100 um north is driven by
+  one buffer the whole way, and the ``aclk`` mux by a chain of four.
+- The entries of the faster trees then get delay buffers on their
+  ``scan_clk`` inputs until each tree's latest arrival meets that of
+  ``lclk``, whole buffers only, so that none passes it.
+- The clock switch's two flops and lockup latch on each side take the test
+  mux outputs ahead of the switch. They move behind a chain of delay buffers
+  that brings them to the middle of the trees' arrivals. The chain delays
+  them in operation too, by about 250 ps, which the falling-edge enable flop
+  still meets with half a period to spare, less the chain.
+
+The entry buffers stand only on the ``scan_clk`` inputs of the test muxes,
+so they delay no functional tree. The switch registers' chain is the one
+exception.
+
 Open points
 -----------
 
@@ -633,7 +664,9 @@ final`` runs before fill and GDS:
   The fillers are placed again at the end.
 
 The result replaces ``5_route.odb``, from which the flow's finish stage
-writes ``6_final.odb`` and the GDS. In ``route_04`` the ECO added 466 cells,
-routed 2,428 nets again in 15.6 minutes on 8 threads, and sign-off found
-hold met in every mode and corner (worst +8.7 ps at FF); ``route_03``
-records the tries that led to this routing session.
+writes ``6_final.odb`` and the GDS. In ``route_05`` the ECO added 525 cells
+(319 of them for ``shift`` capture paths at FF, which the flow leaves to
+it), routed 2,461 nets again in two attempts, the second after a DRT-1231,
+and sign-off found hold met in every mode and corner (worst +5.0 ps at FF,
+on a register file input); ``route_03`` records the tries that led to this
+routing session.

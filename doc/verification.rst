@@ -879,6 +879,26 @@ What was not run or is open:
   the falling edge less half the period, which put the fall delays of the
   tree into the skew (vclk 84.0 ps under ``scan_clk`` in ``route_02``,
   52.4 ps with the rising edge on the same kind of database).
+* In ``shift`` ``clock-check`` also judges the skew over every ``scan_clk``
+  sink together, once over the three trees and once with the clock switch's
+  own registers, against the same 80 ps. ``make clock-check-shift-bad`` adds
+  60 ps to the ``aclk`` entry in memory, which leaves every tree's own skew
+  alone, and the check fails on the whole-domain line (108.4 ps on the
+  ``route_04`` database).
+* ``clock-split``, ``worst-paths`` and ``capture-pairs`` are reports, not
+  checks: the sign-off judges the slack and ``clock-check`` the insertion.
+  Each fails when it cannot run or cannot account for a path. ``clock-split``
+  fails when a stage cannot be classified or the stages do not add up to the
+  insertion within 0.5 ps; it was seen to stop on ``route_05``, on an
+  ``aclk`` sink whose only launched path is a crossing bound without clock
+  latency, and now takes that sink's clock path from a hold check. It has no
+  bad case of its own.
+* ``make views-check`` reads every hand-off view back, and ``make
+  views-check-bad`` shows it rejecting five damaged views: a renamed port in
+  the ``full`` SDC, an output delay removed from the ``shift`` SDC (one
+  unconstrained endpoint), a reason
+  removed from the ``fallback`` SDC, a timing model that does not read, and
+  a multicycle path that the export's reason table does not explain.
 * The x-check drives ``phy_ready`` high throughout and offers no video,
   island or SCDC traffic, so it covers the state after reset and the start
   of training only.
