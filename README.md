@@ -115,4 +115,10 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 | `make model` | both Murphi models (outside CI) |
 | `make cases` | regenerate `tests/cases` from the reference model |
 
-`build/` is the work folder; nothing in it is committed.
+`build/` is the work folder; nothing in it is committed. A release run
+starts on an empty one: `git clone`, then `make signoff` and `make views`,
+about 1 hour 45 minutes on 8 threads. `make signoff` ends with an error
+while an own check misses (today `clock-check`, as `signoff/pending` lists),
+after every check and report has run; the sign-off figures are in
+`build/signoff/frl_tx/report.json` and the own results in `build/own`.
+`make ci` takes about 12 minutes.
