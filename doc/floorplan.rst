@@ -398,15 +398,18 @@ is set by the slowest, ``lclk`` behind the switch:
 - The entries of the faster trees then get delay buffers on their
   ``scan_clk`` inputs until each tree's latest arrival meets that of
   ``lclk``, whole buffers only, so that none passes it.
-- The clock switch's two flops and lockup latch on each side take the test
-  mux outputs ahead of the switch. They move behind a chain of delay buffers
-  that brings them to the middle of the trees' arrivals. The chain delays
-  them in operation too, by about 250 ps, which the falling-edge enable flop
-  still meets with half a period to spare, less the chain.
 
 The entry buffers stand only on the ``scan_clk`` inputs of the test muxes,
-so they delay no functional tree. The switch registers' chain is the one
-exception.
+so they delay no functional tree.
+
+The clock switch's two flops and lockup latch on each side take the test
+mux outputs ahead of the switch, so under ``scan_clk`` they see the clock
+about 66 ps after its pin and the trees after 266 to 347 ps (``route_06``).
+Moving them behind a chain of delay buffers to the middle of the trees'
+arrivals was tried in ``route_07``. Repair there resized the ``lclk_lo``
+lockup latch from DLLx1 to DLLx2, which the lockup bound of ``full`` finds
+by cell name, so the bound matched no path and sign-off failed; the chain
+was taken out again.
 
 Open points
 -----------

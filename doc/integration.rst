@@ -3,7 +3,7 @@ Integration notes
 
 ``frl_tx`` is the FRL transmit link layer of one HDMI 2.1 output port, and the
 hub places it twice, once for each output port. The block is 163.296 by
-102.060 um (``route_05``). Video, island packets, ``vclk`` and ``aclk`` enter
+102.060 um (``route_06``). Video, island packets, ``vclk`` and ``aclk`` enter
 on the north edge, the PHY lanes and the link clocks are on the south edge,
 and AXI4-Lite,
 SCDC, the interrupt and the test ports are on the west edge. The east edge
@@ -69,7 +69,7 @@ mode.
 
 Positions are pin centres in um, from the die's west edge on the north and
 south edges and from its south edge on the west edge, as placed in the
-database of ``route_05``.
+database of ``route_06``.
 
 .. list-table:: North edge, M5, west to east
    :header-rows: 1
@@ -438,8 +438,8 @@ the hub's budget on each rail.
 Figures
 -------
 
-Every figure below comes from ``route_05`` (one ``make signoff`` from a
-clean clone of commit 94a2f28) and its sign-off run. A later run will replace
+Every figure below comes from ``route_06`` (one ``make signoff`` from a
+clean clone of commit da7daa8) and its sign-off run. A later run will replace
 the whole table.
 
 .. list-table::
@@ -458,25 +458,25 @@ the whole table.
      - 156.8 mW, of which 142.9 mW in the register files
      - bench workload
    * - mean ``vclk`` arrival at the block's registers
-     - 232.8 / 179.1 / 150.4 ps
+     - 233.0 / 179.3 / 150.5 ps
      - SS / TT / FF, ``full`` and ``fallback``
    * - mean ``aclk`` arrival at the block's registers
-     - 124.0 / 95.9 / 81.0 ps
+     - 122.9 / 94.8 / 80.0 ps
      - SS / TT / FF, ``full`` and ``fallback``
    * - mean ``scan_clk`` arrival at the block's registers
-     - 306.1 / 234.1 / 195.3 ps
+     - 296.6 / 226.4 / 188.9 ps
      - SS / TT / FF, ``shift``
    * - mean ``lclk`` arrival at the block's registers
-     - 279.3 / 213.8 / 178.5 ps
+     - 282.2 / 215.9 / 180.3 ps
      - SS / TT / FF, ``full``, from the ``lclk_hi`` pin
    * - sign-off
      - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``, 29 checks with
        ``--release``
      - ``shift`` with ``scan_en`` free, capture timed
    * - open items
-     - ``aclk`` insertion under ``scan_clk`` 363.5 ps against 350 ps, and
-       ``scan_clk`` skew over every sink 297.6 ps against 80 ps, so the block
-       is not signed off
+     - ``scan_clk`` skew in ``shift`` 80.8 ps over the three trees and
+       281.3 ps over every sink against 80 ps, so the block is not signed
+       off
      - own clock check, SS
 
 Estimates

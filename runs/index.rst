@@ -161,3 +161,23 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,858
      - ``route_05.rst``
+   * - route_06
+     - da7daa8, one ``make signoff`` from a clean clone
+     - GDS, hold ECO and ``signoff run``: PASS
+     - +30.9 (``full``, SS, sign-off)
+     - 0.0
+     - +5.7 (FF, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,852
+     - ``route_06.rst``
+   * - route_07
+     - 66736b5, one ``make signoff`` from a clean clone
+     - GDS, hold ECO and ``signoff run``: FAIL (``exceptions``)
+     - +30.9 (``full``, SS, sign-off)
+     - 0.0
+     - +5.8 (FF, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - not read
+     - ``route_07.rst``

@@ -10,44 +10,44 @@ rate down from 4x12 to 3x3 Gbps on failure, switching the link clock without a
 glitch while the video FIFO keeps filling. The block, `frl_tx`, is hardened
 flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed frl_tx](runs/images/route_05.png)
+![routed frl_tx](runs/images/route_06.png)
 
 ## Status
 
 The block is **not signed off**: `signoff run` gives **SIGNOFF PASS** (28
-checks, and 29 with `--release`), but two own clock checks miss in `shift`,
-listed in `signoff/pending`.
+checks, and 29 with `--release`), but the own `clock-check` misses the
+`scan_clk` skew in `shift`, as `signoff/pending` lists.
 
-Every figure below comes from run `route_05` (`runs/route_05.rst`): one
-`make signoff` from a clean clone of commit 94a2f28 with an empty `build/`
+Every figure below comes from run `route_06` (`runs/route_06.rst`): one
+`make signoff` from a clean clone of commit da7daa8 with an empty `build/`
 and 8 threads, through the hold ECO, GDS, `signoff run signoff/frl_tx.toml
---record` in `full`, `fallback` and `shift`, and the own checks. The hand-off
-views were built from its database with `make views`.
+--record` in `full`, `fallback` and `shift`, and the own checks and reports.
+The hand-off views were built from its database with `make views`.
 
 **RTL freeze**: the RTL was frozen at efcde84. One change followed, with its
 reason from a report: 297198c registers the packer's character hits once, so
 that sign-off's `rtl` check can pair every register. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-| target | specification | measured (`route_05`) |
+| target | specification | measured (`route_06`) |
 |---|---|---|
-| setup, every mode and corner after routing | met | met; worst +34.0 ps (SS, a lockup latch under its bound in `full` and `fallback`), worst register to register +160.8 ps (`vclk`); TNS 0 |
-| hold, every mode and corner after routing | met | met; worst +5.0 ps (FF, register file write data, above its 50 ps requirement), +21.2 ps (TT), +33.8 ps (SS); TNS 0 |
-| `shift` capture paths between trees | met | timed since this run (`scan_en` free); no miss, closest +13.4 ps (FF) |
-| slew, capacitance, port buffers | Liberty and SDC limits | met; worst slew 289.4 ps at SS against 320 ps |
-| clock skew per domain and mode | 80 ps | `aclk` 26.7 ps, `lclk` 39.1 ps, `vclk` 45.4 ps; under `scan_clk` 63.7 ps over the three trees, 297.6 ps over every sink with the clock switch's six registers (miss) |
-| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 149.8 ps, `lclk` 319.1 ps, `vclk` 268.4 ps (`fallback` alike); under `scan_clk`: `aclk` 363.5 ps (miss), `lclk` 348.8 ps, `vclk` 345.2 ps |
+| setup, every mode and corner after routing | met | met; worst +30.9 ps (SS, a lockup latch under its bound in `full` and `fallback`), worst register to register +159.0 ps (`vclk`); TNS 0 |
+| hold, every mode and corner after routing | met | met; worst +5.7 ps (FF), +19.1 ps (TT), +33.0 ps (SS); register file inputs +10.2 ps at FF above their 50 ps requirement; TNS 0 |
+| `shift` capture paths between trees | met | timed (`scan_en` free); no miss, closest +12.8 ps (FF) |
+| slew, capacitance, port buffers | Liberty and SDC limits | met; worst slew 294.2 ps at SS against 320 ps |
+| clock skew per domain and mode | 80 ps | `aclk` 24.1 ps, `lclk` 34.6 ps, `vclk` 48.8 ps; under `scan_clk` 80.8 ps over the three trees (miss by 0.8 ps) and 281.3 ps over every sink with the clock switch's six registers (miss) |
+| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 147.2 ps, `lclk` 317.6 ps, `vclk` 272.2 ps (`fallback` alike); under `scan_clk`: `aclk` 344.2 ps, `lclk` 347.2 ps, `vclk` 315.2 ps |
 | static IR drop | 2.5% per rail | 1.39% VDD, 1.08% VSS (sign-off, bench workload) |
 | DRC, LVS | clean | 0 DRC on the deck's windows; 0 shorts, 0 opens, 0 unlabelled ports (no LVS deck in the kit: metal traced to pins) |
 | routing | no overflow; signals to M7, M8 and M9 power | 0 overflow, 0 detailed route violations; signals up to M7, supply pins on M9 |
 | die area | at most 16,667 um2, 1.6:1 | 163.296 by 102.060 um = 16,666.0 um2; core 158.976 by 97.740 um |
-| starting utilization | 53% | 53.46%; 57.0% after routing |
-| cells | 40,000 planned | 19,790 at synthesis, 26,111 placed after routing |
-| SLVT share of cells | at most 35% | 8.65% |
+| starting utilization | 53% | 53.46%; 56.9% after routing |
+| cells | 40,000 planned | 19,790 at synthesis, 26,026 placed after routing |
+| SLVT share of cells | at most 35% | 8.68% |
 | power | no limit | 156.8 mW on the bench workload (142.9 mW in the register files' typical views) |
 | switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles, at six source pairs |
 | four-state run after reset | no control output unknown | RTL, synthesized and final netlist: none |
-| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 166.7 ps delay, 88.4 ps skew (video read) |
+| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 203.1 ps delay (island write), 94.1 ps skew (video read) |
 | scan shift through all 8 chains | passes | passes; fails on a cut chain as meant |
 | bench `lost_pixels`, `lane_bubbles` (4K120 at 4x12) | 0, 0 | 0, 0 |
 | mutants caught | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control (100%) |
@@ -73,25 +73,27 @@ Closed:
 - The hold ECO stage on the routed database (`make eco`, run by `make
   final`), at FF and SS in every mode.
 - `make signoff` from a clean clone: GDS, `signoff run --record` and the own
-  checks and reports, with `route_05` as its record.
+  checks and reports, with `route_05` and `route_06` as its records.
+- `scan_clk` insertion in `shift` within 350 and 400 ps for every tree
+  (`route_06`), after three attempts: the switch cell sizes (`route_04`),
+  SLVT clock cells with `scan_clk` beside the switch (`route_05`), and the
+  entry balance in whole buffers (`route_06`).
 - Hand-off views (`make views`): abstract LEF, netlist, SPEF per corner, GDS,
   timing models per mode and corner, and a plain SDC per mode with a reason
   above every exception, each read back by `make views-check`.
 
-Open (each with its figure in `signoff/pending` and `runs/route_05.rst`):
+Open (each with its figure in `signoff/pending` and the run records):
 
-- `aclk` insertion under `scan_clk` in `shift`, 363.5 ps against 350 ps:
-  the scan entry balance put one buffer too many on the `aclk` entry. The
-  balance now stops at the last whole buffer below its target (b1e0504); no
-  clean run has been made with it yet. This is the third attempt on the
-  `scan_clk` insertion, after the switch cell sizes (`route_04`) and the
-  SLVT clock cells with `scan_clk` beside the switch (`route_05`).
-- `scan_clk` skew over every sink in `shift`, 297.6 ps against 80 ps: the
+- `scan_clk` skew over the three trees in `shift`, 80.8 ps against 80 ps
+  (`route_06`; 63.7 ps in `route_05`). The `vclk` entry is one buffer
+  driving 100 um of wire, and its delay varied by 33 ps between two routings
+  of the same placement, which the balance before routing cannot see.
+- `scan_clk` skew over every sink in `shift`, 281.3 ps against 80 ps: the
   clock switch's six registers (two flops and a lockup latch on each side)
   hang on the test muxes' outputs ahead of the switch and see `scan_clk`
-  about 66 ps after its pin, while every tree sees it after 300 to 364 ps.
-  Over the three trees alone it is 63.7 ps. No fix has been tried; one would
-  have to delay those registers' clock by about 230 ps in operation too.
+  about 66 ps after its pin, while the trees see it after 266 to 347 ps.
+  The flow now moves them behind a chain of delay buffers (66736b5); no
+  clean run has finished with it yet.
 - The register file views are typical only (derated 10%), so every figure
   that rests on them (hold at their inputs, power, IR drop) is an estimate.
 
