@@ -73,7 +73,8 @@ Closed:
 - The hold ECO stage on the routed database (`make eco`, run by `make
   final`), at FF and SS in every mode.
 - `make signoff` from a clean clone: GDS, `signoff run --record` and the own
-  checks and reports, with `route_05` and `route_06` as its records.
+  checks and reports, with `route_05`, `route_06` and `route_07` as its
+  records.
 - `scan_clk` insertion in `shift` within 350 and 400 ps for every tree
   (`route_06`), after three attempts: the switch cell sizes (`route_04`),
   SLVT clock cells with `scan_clk` beside the switch (`route_05`), and the
@@ -92,8 +93,13 @@ Open (each with its figure in `signoff/pending` and the run records):
   clock switch's six registers (two flops and a lockup latch on each side)
   hang on the test muxes' outputs ahead of the switch and see `scan_clk`
   about 66 ps after its pin, while the trees see it after 266 to 347 ps.
-  The flow now moves them behind a chain of delay buffers (66736b5); no
-  clean run has finished with it yet.
+  `route_07` moved them behind a chain of delay buffers and reached 75.2 ps
+  over every sink, but failed sign-off: the lockup bound of `full` finds its
+  latch by the cell name `DLLx1_*`, repair had resized that latch, and the
+  bound matched no path. The chain was taken back (c30d9b3); finding the
+  lockup latches by their place in the chains comes first.
+- The lockup bound's cell-name filter is itself a weakness: a repair that
+  resizes a lockup latch drops it from the bound, as `route_07` showed.
 - The register file views are typical only (derated 10%), so every figure
   that rests on them (hold at their inputs, power, IR drop) is an estimate.
 
