@@ -188,8 +188,9 @@ first of the three given for each::
    full  hold  aclk     13.5  u_regs.irq_enable[4] -> u_regs.irq_status[3]            flop 35.1 ps
 
 The worst setup path is still the lockup latch between the ``vclk`` and
-``aclk`` halves of chain 2, under the bound that ``full`` puts on it; the
-worst functional register-to-register setup is +160.8 ps (``vclk``).
+``aclk`` parts of chain 2 into the ``SI`` pin of an ``aclk`` register, which
+``full`` and ``fallback`` time as an ordinary ``vclk`` to ``aclk`` path; the
+worst register to register setup is +160.8 ps (``vclk``).
 
 ``electrical`` passes: worst slew 289.4 ps at SS (limit 320 ps), worst
 capacitance 14.4 fF. IR drop 1.39% VDD (9.76 mV), 1.08% VSS, at the register

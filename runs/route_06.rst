@@ -55,8 +55,9 @@ Setup and hold WNS (ps), TNS 0 everywhere:
      - +714.8 / +756.2 / +776.6
      - +33.0 / +19.1 / +6.1
 
-The worst setup is the lockup latch ``scan_lockup_2_1`` into
-``u_training.ctrl_lane_en[2]`` under its bound in ``full`` (latch 117.4 ps);
+The worst setup is the lockup latch ``scan_lockup_2_1`` into the ``SI`` pin
+of ``u_training.ctrl_lane_en[2]``, an ordinary ``vclk`` to ``aclk`` path in
+``full`` and ``fallback`` (latch 117.4 ps);
 the worst register to register setup is +159.0 ps (``vclk``, through an
 AND3x1 of 109.8 ps). The worst hold at FF is +5.7 ps, from
 ``u_regs.h_active_field[12]`` (``aclk``) into ``u_packer.config_h_active[12]``

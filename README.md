@@ -31,7 +31,7 @@ reason from a report, a review or a failing test.
 
 | target | specification | measured (`route_06`) |
 |---|---|---|
-| setup, every mode and corner after routing | met | met; worst +30.9 ps (SS, a lockup latch under its bound in `full` and `fallback`), worst register to register +159.0 ps (`vclk`); TNS 0 |
+| setup, every mode and corner after routing | met | met; worst +30.9 ps (SS, `full` and `fallback`, the lockup latch between the `vclk` and `aclk` parts of chain 2 into an `SI` pin), worst register to register +159.0 ps (`vclk`); TNS 0 |
 | hold, every mode and corner after routing | met | met; worst +5.7 ps (FF), +19.1 ps (TT), +33.0 ps (SS); register file inputs +10.2 ps at FF above their 50 ps requirement; TNS 0 |
 | `shift` capture paths between trees | met | timed (`scan_en` free); no miss, closest +12.8 ps (FF) |
 | slew, capacitance, port buffers | Liberty and SDC limits | met; worst slew 294.2 ps at SS against 320 ps |
