@@ -14,6 +14,9 @@ flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ## Status
 
+**Release 1.0** is commit 9c035aa: the flow, constraints and scripts of
+`route_06` (commit da7daa8, unchanged since) with its run records and notes.
+
 The block is **not signed off**: `signoff run` gives **SIGNOFF PASS** (28
 checks, and 29 with `--release`), but the own `clock-check` misses the
 `scan_clk` skew in `shift`, as `signoff/pending` lists.
