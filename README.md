@@ -103,6 +103,9 @@ Open (each with its figure in `signoff/pending` and the run records):
   lockup latches by their place in the chains comes first.
 - The lockup bound's cell-name filter is itself a weakness: a repair that
   resizes a lockup latch drops it from the bound, as `route_07` showed.
+- Hold at FF has 5.7 ps to spare (`route_06`, an `aclk` to `vclk` path;
+  +8.7 ps in `route_04`); the ECO repairs to 12 ps on its own extraction and
+  sign-off's reads about 6 ps less. Not yet addressed.
 - The register file views are typical only (derated 10%), so every figure
   that rests on them (hold at their inputs, power, IR drop) is an estimate.
 
