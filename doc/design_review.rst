@@ -7,7 +7,8 @@ power plans, and the design's own hazards. Each finding below has its failing ca
 severity, the fix now in the plan, and the test or run that covers it. R1 to
 R14 came from the first reading of the plan, R15 to R18 and R25 from a
 second, R19 from the first floorplan, R20 to R23 from the Murphi models and R24 from the
-testbench. The last column names the tests and runs that exist; where one does not
+testbench, and R26 to R31 from a reading of the change that gates the
+macro clocks, made with the requirements and the plan alone. The last column names the tests and runs that exist; where one does not
 exist yet the column says so. Bench runs are named by their ``+test``
 argument.
 
@@ -240,3 +241,86 @@ argument.
        a matched delay in the flow so that no bit alone takes a buffer.
      - sign-off ``slack`` in ``shift`` at SS, TT and FF; capture paths by
        tree pair in the run record; ``gray-skew-check``
+   * - R26
+     - high
+     - A write register above its macro launches ``wdata_in`` a few um away.
+       At FF its clock-to-output is about 45 ps, against the macro's 50 ps
+       hold, 8 ps of uncertainty and about 9 ps of variation, so the macro
+       clock must lead the earliest launching register by about 20 ps at
+       FF. A lead built from cells at SS halves at FF, and one bounded by
+       the skew limit from the latest register leaves about 18 ps.
+     - The plan gives the lead its number (65 ps from the latest register
+       at SS on the estimate) and repairs what it leaves short with buffers,
+       in the tree stage and the ECO.
+     - own report ``macro-clocks`` (each macro clock pin against its
+       launching registers at SS and FF, with the hold slack at its inputs);
+       sign-off ``slack`` hold at FF in ``full``, ``fallback`` and ``shift``;
+       own report ``hold-buffers`` counts what the lead left
+   * - R27
+     - high
+     - Under ``scan_clk`` the lclk registers sit behind the scan entry, the
+       switch's test mux, ICG and OR and the whole lclk tree, so a tree that
+       meets lclk's 400 ps can put ``scan_clk`` over its 350 ps, and the
+       macro lead widens the spread over every ``scan_clk`` sink.
+     - The entries are padded until the middles of the trees' register
+       arrivals meet; the plan names insertion under ``scan_clk`` as the
+       tightest clock figure and keeps 10 ps to every limit after routing.
+     - own ``clock-check`` in ``shift`` (insertion per tree, skew over the
+       three trees and over every sink); the estimate's error before routing
+       is measured in the run record
+   * - R28
+     - medium
+     - A gate enable tied high, or a gate's SE tied low, changes no port
+       value: a gated edge and an ungated edge with the enable low are the
+       same to the macro, and the macros are on no scan chain. Both mutants
+       survive the chip-level bench.
+     - The wrapper's unit bench counts the macro's clock edges against the
+       enabled edges with ``test_mode`` low, and checks that every edge
+       passes with ``test_mode`` high.
+     - unit bench of the SRAM wrappers (``run_video_units.sh``)
+   * - R29
+     - low
+     - A defect that holds a gate's enable or latch at 0 stops one macro port
+       in operation. ``test_mode`` opens every gate through shift and
+       capture, and a gate's output reaches only a macro, so no scan pattern
+       observes it.
+     - None in the design. The 36 gates' enable faults are listed as
+       untested in the integration note.
+     - not covered; listed in the integration note
+   * - R30
+     - medium
+     - ``aclk`` and ``vclk`` enter on separate pins, so their trees share no
+       clock path and the variation derates apply to both insertions in
+       full. Any offset of the hub's divided clock at the pins adds to one
+       direction's hold and the other's setup, and a later ``aclk`` tree moves
+       the mean arrival that the AXI and SCDC budgets count from.
+     - The trees are balanced as one group and held to 80 ps together; the
+       integration note states the pin alignment that the timing assumes,
+       the slack left on the paths between the two clocks as the offset it
+       tolerates, and the new ``aclk`` insertion.
+     - own ``clock-check`` (``aclk`` and ``vclk`` as one group in ``full``
+       and ``fallback``); sign-off ``slack`` at SS and FF; the run record's
+       worst paths between the two clocks
+   * - R31
+     - low
+     - The plan said that the gate enables lose the same setup as the macro
+       inputs; they also lose the gate's delay and its 49 to 64 ps setup. The
+       power saving was given without naming its run or saying that it rests
+       on typical-only views.
+     - Plan text corrected.
+     - sign-off ``slack`` setup at SS (the gate enables are timed as clock
+       gating checks)
+
+The same reading worked through cases that do not break the change: gated
+and ungated behaviour (the latch holds while the clock is high, so the edge
+that samples the enable high is the one that reaches the macro), enable
+setup at SS and hold at FF, the gate latch at power-up (at most one write,
+flushed by the reset), an access during reset and in the first cycle after
+it, a rate change with the read side stopped or reading (the read gates sit
+behind the switch, and ``lclk`` rests low between sources), the read data
+to its capturing registers, scan shift and capture, glitches on a
+``test_mode`` change, the zero-delay simulation race, the IR budget and
+setup from ``aclk`` to ``vclk``. It gave one rule for the RTL, that no gate
+enable may depend combinationally on a reset synchronizer output. By our
+reading of the enables' logic (the write enable registers, the scheduler's
+slot decision and the island FIFO's read sequence) none does.

@@ -236,8 +236,45 @@ for ``vclk``, ``aclk`` and ``scan_clk``, and 400 ps for ``lclk``, which
 passes the test mux, the ICG and the OR of the switch (about 50 ps at SS)
 before its tree. One ``lclk`` tree reaches the four lanes, the 18 macro read
 clocks and the scheduler in both modes; the switch sits at the middle of the
-south edge so the tree starts at the centre of its loads. Macro clock pins are
-balanced with the register tree.
+south edge so the tree starts at the centre of its loads. Every figure keeps
+10 ps to its limit after routing.
+
+Each macro port has a clock gate of its own in the SRAM wrapper, so the trees
+reach 36 gated macro sinks: 18 write gates on ``vclk`` and 18 read gates on
+``lclk``. A gate's enable is the port's own enable pin (``wen_in`` or
+``ren_in``) and its SE is ``test_mode``. The write enable is a ``vclk``
+register, the read enables are decoded from ``lclk`` registers, and each sets
+up to the gate's next rising edge, so the edge that samples the enable high
+is the one that reaches the macro. A gated edge and an ungated edge with the
+enable low are the same to the macro, since the enable pins stay connected.
+In ``shift`` and capture ``test_mode`` opens every gate, as before.
+
+The macros' 50 ps hold on every input is met by clock arrival rather than by
+buffers. Each macro gate hangs on the trunk node above the taps, so its
+output comes ahead of the registers, and the tree stage pads it to 65 ps
+ahead of the domain's latest register at SS on the placement estimate. That
+leaves 15 ps of the 80 ps skew limit for the estimate's error. Cell delays at
+FF are about half those at SS, so the lead at FF is about 30 ps against the
+latest register and less against the earliest, while a hold path with no
+lead needs about 20 ps more than a register's clock-to-output at FF. Paths
+that the lead leaves short are repaired with buffers, and an own report lists
+each macro clock pin against the registers that launch into it, at both
+corners. The macro inputs lose the lead out of an 841.75 ps cycle at SS, and
+a gate enable loses the lead, the gate's own delay and its setup, about
+190 ps, which leaves more than 500 ps for the enable's path.
+
+Under ``scan_clk`` the three trees are padded at their entries until the
+middles of their registers' arrivals meet, so the macro clocks' lead keeps
+them inside the spread of the registers. The lclk tree sits behind the
+switch's test mux, ICG and OR, and its insertion plus the shortest entry sets
+the insertion under ``scan_clk``: 342.9 ps of the 350 ps limit in route_09,
+the tightest clock figure of the block.
+
+``aclk`` is ``vclk`` divided by 2 with aligned edges, so the two trees are
+balanced as one group and the skew over every ``aclk`` and ``vclk`` sink is
+held to 80 ps in ``full`` and ``fallback``. The ``aclk`` tree gets the delay
+that brings it to ``vclk``'s arrival behind its test mux, which leaves its
+``scan_clk`` entry that much shorter.
 
 Area and outline
 ----------------
@@ -269,8 +306,15 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps whose M9
 shapes are the supply pins; M6 joins M8 through via stacks that land on M7
 between the tracks kept for the hub. The static drop limit is 2.5% of the
 supply on each rail, counting 3 mW for each 128x64 macro and 1.5 mW for each
-64x64 macro. Clock gates stop the packer's word register between words and
-each lane that is off.
+64x64 macro. Clock gates stop the packer's word register between words, each
+lane that is off, and each macro port between its accesses.
+
+The macro views charge 1.345 pJ on every clock edge of either port, enabled
+or not. On the bench workload a video macro writes in 2.4% of the ``vclk``
+cycles and reads in 4.3% of the ``lclk`` cycles, and an island macro in less
+than 0.5%, so gating the ports removes about 97% of the macros' clock energy,
+about 84 mW of the 156.9 mW of route_09. The views are typical only, so this
+is an estimate.
 
 Risks
 -----
@@ -280,7 +324,11 @@ Risks
   macro group.
 * One ``lclk`` tree for four lanes, 18 macro read clocks and the scheduler in
   both modes, within 400 ps through the switch.
-* The macros' 50 ps hold requirement at every corner, which costs buffers on
-  every macro input.
+* The macros' 50 ps hold requirement at every corner. The macro clocks lead
+  their launching registers by at most what the skew limit leaves, which is
+  less at FF than at SS, so the fast corner sets how much of the hold is met
+  by arrival.
+* 36 gated macro sinks whose enables set up to a clock that arrives early.
+  The gates are open throughout scan, so no pattern tests their enables.
 * Typical-only macro views, derated by 10%: every figure that depends on
   macro timing or power is an estimate.

@@ -216,6 +216,78 @@ controller, registers). Each runner fails on a missing tool, a missing pass
 line or a time-out, and each includes broken copies that must fail. They are
 developer tests and are not part of CI.
 
+The clock gates in the SRAM wrappers are checked by ``sram_clock_gate_tb.v``
+in ``run_video_units.sh``. It runs every case on both wrapper sizes, each
+beside an ungated macro model that gets the same inputs, and drives the ports
+from registers on the port clocks as the FIFOs do. Every read is compared with
+the data written and with the ungated model, and read data must hold while
+``ren_in`` is low. Every pulse at the macro's ``wclk`` and ``rclk`` pins must
+rise and fall with the port clock. After each case the edges at each macro
+clock pin are counted against the edges that sample the port's enable high, or
+against every port edge while ``test_mode`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+   * - back-to-back access
+     - every word written in consecutive ``wclk`` cycles, then read in
+       consecutive ``rclk`` cycles
+   * - gated access
+     - 24 cycles of writes and reads at once, with the enables in fixed
+       patterns and every other write masked, then every word read back
+   * - ungated access
+     - the gated access again with ``test_mode`` high, which rises and falls
+       while the port clock is high, then reads two idle cycles apart
+   * - first enabled cycle
+     - one write and one read after six idle cycles, then a four-word burst on
+       each port after idle cycles
+   * - enable changes while the clock is high
+     - on both ports a short enable pulse inside the high phase of a closed
+       gate, a rise there that stays, a dip inside the pulse of an open gate
+       and a fall there that stays, then a readback
+   * - unknown enable
+     - ``wen_in`` unknown at one edge spoils every word and ``ren_in`` unknown
+       at one edge spoils the read data, as in the ungated model, and the
+       accesses after them are correct (Icarus only, since Verilator has two
+       states)
+
+The bench was seen to fail on six broken copies of the wrappers and the
+gate, which ``run_video_units.sh`` builds in its output folder on every run.
+Each must fail with the check below, shown as the script prints it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - first failing check
+   * - write gate enable tied high
+     - back-to-back access, 67 macro write clock edges for 64 enabled
+       ``wclk`` edges
+   * - read gate enable tied high
+     - back-to-back access, 38 macro read clock edges for 0 enabled ``rclk``
+       edges
+   * - ``wen_in`` and ``ren_in`` swapped between the gates
+     - back-to-back access, word 63 reads unknown data
+   * - ``test_mode`` off the SE pins
+     - ungated access, 12 macro write clock edges in 47 ``wclk`` edges
+   * - macro ``wen_in`` and ``ren_in`` pins tied high
+     - ungated access, read data moves with ``ren_in`` low
+   * - gate without its latch (clock AND enable)
+     - enable changes while the clock is high, macro write clock rises
+       0.1 ns after ``wclk``
+
+The broken copies run on Icarus only. Two Verilator behaviours shaped the
+benches. A nonblocking assignment that a bench process makes after
+``@(posedge clk)`` is applied before the other processes of that edge run, so
+a gated macro takes the next cycle's inputs. The edge of a gated clock is
+missed when its port clock rises after a ``#0``. The gating bench therefore
+drives the ports from registers, and the same-edge collision case of
+``regfile_tb.v`` raises both clocks in one step. The benches are zero-delay,
+so the setup of the enables to the gates and the early clock arrival at the
+macros are left to timing analysis, and an unknown ``test_mode`` is not tried.
+
 Reference model
 ---------------
 

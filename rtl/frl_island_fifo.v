@@ -15,7 +15,8 @@ module frl_island_fifo (
     input              rrst_n,
     output reg         pkt_valid,
     output reg [287:0] pkt_data,
-    input              pkt_take
+    input              pkt_take,
+    input              test_mode
 );
 
     localparam [1:0] MODE_IDLE    = 2'd0;
@@ -298,7 +299,8 @@ module frl_island_fifo (
         .rclk     (rclk),
         .ren_in   (reading && !read_packets[4]),
         .raddr_in (read_address),
-        .rdata_out(read_data_low)
+        .rdata_out(read_data_low),
+        .test_mode(test_mode)
     );
 
     frl_sram_64x64 u_macro_high (
@@ -310,7 +312,8 @@ module frl_island_fifo (
         .rclk     (rclk),
         .ren_in   (reading && read_packets[4]),
         .raddr_in (read_address),
-        .rdata_out(read_data_high)
+        .rdata_out(read_data_high),
+        .test_mode(test_mode)
     );
 
     // READ SEQUENCE

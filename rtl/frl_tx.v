@@ -350,7 +350,8 @@ module frl_tx #(
         .rd_addr  (rd_addr),
         .rd_slice (rd_slice),
         .rd_words (rd_words),
-        .wr_words (wr_words)
+        .wr_words (wr_words),
+        .test_mode(test_mode)
     );
 
     // ISLAND PATH
@@ -374,7 +375,8 @@ module frl_tx #(
         .rrst_n           (lf_rst_n),
         .pkt_valid        (pkt_valid),
         .pkt_data         (pkt_data),
-        .pkt_take         (pkt_take)
+        .pkt_take         (pkt_take),
+        .test_mode        (test_mode)
     );
 
     // SCHEDULER

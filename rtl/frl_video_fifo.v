@@ -13,7 +13,8 @@ module frl_video_fifo #(
     input  [111:0]          rd_addr,
     output reg [1023:0]     rd_slice,
     input  [10:0]           rd_words,
-    output reg [10:0]       wr_words
+    output reg [10:0]       wr_words,
+    input                   test_mode
 );
 
     localparam SLICES   = PACK_WIDTH / 64;
@@ -179,7 +180,8 @@ module frl_video_fifo #(
                 .rclk     (rclk),
                 .ren_in   (rd_en[m]),
                 .raddr_in (rd_addr[7*m +: 7]),
-                .rdata_out(macro_read[64*m +: 64])
+                .rdata_out(macro_read[64*m +: 64]),
+                .test_mode(test_mode)
             );
         end
     endgenerate

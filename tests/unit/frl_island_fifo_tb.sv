@@ -73,7 +73,8 @@ module frl_island_fifo_tb;
         .rrst_n     (rrst_n),
         .pkt_valid  (pkt_valid),
         .pkt_data   (pkt_data),
-        .pkt_take   (pkt_take)
+        .pkt_take   (pkt_take),
+        .test_mode  (1'b0)
     );
 
     // RESULTS

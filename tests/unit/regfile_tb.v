@@ -28,7 +28,8 @@ module regfile_tb;
         .rclk     (rclk),
         .ren_in   (ren),
         .raddr_in (raddr),
-        .rdata_out(rdata)
+        .rdata_out(rdata),
+        .test_mode(1'b0)
     );
 
     frl_sram_64x64 u_small (
@@ -40,7 +41,8 @@ module regfile_tb;
         .rclk     (rclk),
         .ren_in   (small_ren),
         .raddr_in (raddr[5:0]),
-        .rdata_out(small_rdata)
+        .rdata_out(small_rdata),
+        .test_mode(1'b0)
     );
 
     // CLOCK PULSES
@@ -96,14 +98,19 @@ module regfile_tb;
             raddr = address;
             ren = 1'b1;
             #0.5;
-            if (delay_ns >= 0.0) begin
+            // A zero delay is left out, because Verilator misses the edge of a
+            // gated clock whose port clock rises after a #0 in a bench process.
+            if (delay_ns > 0.0) begin
                 wclk = 1'b1;
                 #(delay_ns);
                 rclk = 1'b1;
-            end else begin
+            end else if (delay_ns < 0.0) begin
                 rclk = 1'b1;
                 #(-delay_ns);
                 wclk = 1'b1;
+            end else begin
+                wclk = 1'b1;
+                rclk = 1'b1;
             end
             #0.1;
             wclk = 1'b0;

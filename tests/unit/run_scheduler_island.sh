@@ -24,7 +24,7 @@ for tool in iverilog vvp verilator yosys python3; do
     fi
 done
 
-island_files="rtl/frl_island_fifo.v rtl/frl_sync.v rtl/frl_sram_64x64.v models/fakeregfile_64x64.v"
+island_files="rtl/frl_island_fifo.v rtl/frl_sync.v rtl/frl_sram_64x64.v rtl/frl_clock_gate.v tests/unit/cells/ICGx1_ASAP7_75t_R.v models/fakeregfile_64x64.v"
 for file in rtl/frl_scheduler.v $island_files tests/cases/island_packets.txt; do
     if [ ! -f "$file" ]; then
         fail "missing $file"
@@ -140,58 +140,82 @@ mutate() {
     echo "$copy"
 }
 
-island_rest="rtl/frl_sync.v rtl/frl_sram_64x64.v models/fakeregfile_64x64.v"
+island_rest="rtl/frl_sync.v rtl/frl_sram_64x64.v rtl/frl_clock_gate.v tests/unit/cells/ICGx1_ASAP7_75t_R.v models/fakeregfile_64x64.v"
 
 if copy=$(mutate r4_second_slice rtl/frl_scheduler.v \
         "wire        read_second   = " "wire        read_second   = 1'b0 \&\& "); then
-    iverilog -g2012 -o "$work/r4.vvp" tests/unit/frl_scheduler_tb.sv "$copy" 2>/dev/null &&
+    if iverilog -g2012 -o "$work/r4.vvp" tests/unit/frl_scheduler_tb.sv "$copy" 2>/dev/null; then
         simulate_bad r4_assertion "$work/r4.vvp" \
             "^ERROR: $copy:$(assertion_line rtl/frl_scheduler.v 'assert (check_enable_2[macro]);'):"
+    else
+        fail "r4_assertion: bench build"
+    fi
 fi
 
 if copy=$(mutate r2_binary_count rtl/frl_island_fifo.v \
         "write_gray <= write_packets ^ {1'b0, write_packets\[5:1\]};" "write_gray <= write_packets;"); then
-    iverilog -g2012 -o "$work/r2.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null &&
+    if iverilog -g2012 -o "$work/r2.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null; then
         simulate_bad r2_assertion "$work/r2.vvp" \
             "^ERROR: $copy:$(assertion_line rtl/frl_island_fifo.v 'assert ((write_gray_step &'):"
+    else
+        fail "r2_assertion: bench build"
+    fi
 fi
 
 if copy=$(mutate r5_no_padding rtl/frl_island_fifo.v \
         "mode_next = MODE_PAD;" "mode_next = MODE_RECEIVE;"); then
-    iverilog -g2012 -o "$work/r5.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null &&
+    if iverilog -g2012 -o "$work/r5.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null; then
         simulate_bad r5_assertion "$work/r5.vvp" \
             "^ERROR: $copy:$(assertion_line rtl/frl_island_fifo.v 'assert (beat_first =='):"
+    else
+        fail "r5_assertion: bench build"
+    fi
 fi
 
 # BENCH CHECKS ON BROKEN COPIES
 if copy=$(mutate stale_read_count rtl/frl_island_fifo.v \
         "read_packets_wclk <= read_zero_seen ? gray_to_binary(read_gray_wclk) : 6'd0;" \
         "read_packets_wclk <= gray_to_binary(read_gray_wclk);"); then
-    iverilog -g2012 -o "$work/stale.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null &&
+    if iverilog -g2012 -o "$work/stale.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null; then
         simulate_bad stale_read_count "$work/stale.vvp" "^FAIL 32 packets taken while the read side is held"
+    else
+        fail "stale_read_count: bench build"
+    fi
 fi
 
 if copy=$(mutate slow_prefetch rtl/frl_island_fifo.v \
         "available \&\& (move || " "available \&\& (1'b0 || "); then
-    iverilog -g2012 -o "$work/prefetch.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null &&
+    if iverilog -g2012 -o "$work/prefetch.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null; then
         simulate_bad slow_prefetch "$work/prefetch.vvp" "^FAIL packets follow each other within five"
+    else
+        fail "slow_prefetch: bench build"
+    fi
 fi
 
 if copy=$(mutate ready_in_reset rtl/frl_island_fifo.v \
         "assign isl_ready = ready \&\& wrst_n;" "assign isl_ready = ready;"); then
-    iverilog -g2012 -o "$work/ready.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null &&
+    if iverilog -g2012 -o "$work/ready.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null; then
         simulate_bad ready_in_reset "$work/ready.vvp" "^FAIL isl_ready high in reset"
+    else
+        fail "ready_in_reset: bench build"
+    fi
 fi
 
 if copy=$(mutate short_error_event rtl/frl_island_fifo.v \
         "cut_packet || short_packet || malformed_event;" "cut_packet || short_packet;"); then
-    iverilog -g2012 -o "$work/error.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null &&
+    if iverilog -g2012 -o "$work/error.vvp" tests/unit/frl_island_fifo_tb.sv "$copy" $island_rest 2>/dev/null; then
         simulate_bad short_error_event "$work/error.vvp" "^FAIL error_event lasts two vclk cycles"
+    else
+        fail "short_error_event: bench build"
+    fi
 fi
 
 if copy=$(mutate early_stopped rtl/frl_scheduler.v "drain <= 3'd7;" "drain <= 3'd3;"); then
-    iverilog -g2012 -o "$work/stopped.vvp" tests/unit/frl_scheduler_tb.sv "$copy" 2>/dev/null &&
+    if iverilog -g2012 -o "$work/stopped.vvp" tests/unit/frl_scheduler_tb.sv "$copy" 2>/dev/null; then
         simulate_bad early_stopped "$work/stopped.vvp" "^FAIL stopped only after the lanes drained"
+    else
+        fail "early_stopped: bench build"
+    fi
 fi
 
 # SYNTHESIS

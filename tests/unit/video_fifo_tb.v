@@ -61,18 +61,19 @@ module video_fifo_tb;
     frl_video_fifo #(
         .PACK_WIDTH(PACK_WIDTH)
     ) dut (
-        .wclk    (wclk),
-        .wrst_n  (wrst_n),
-        .wr_valid(wr_valid),
-        .wr_data (wr_data),
-        .wr_space(wr_space),
-        .rclk    (rclk),
-        .rrst_n  (rrst_n),
-        .rd_en   (rd_en),
-        .rd_addr (rd_addr),
-        .rd_slice(rd_slice),
-        .rd_words(rd_words),
-        .wr_words(wr_words)
+        .wclk     (wclk),
+        .wrst_n   (wrst_n),
+        .wr_valid (wr_valid),
+        .wr_data  (wr_data),
+        .wr_space (wr_space),
+        .rclk     (rclk),
+        .rrst_n   (rrst_n),
+        .rd_en    (rd_en),
+        .rd_addr  (rd_addr),
+        .rd_slice (rd_slice),
+        .rd_words (rd_words),
+        .wr_words (wr_words),
+        .test_mode(1'b0)
     );
 
     integer errors = 0;

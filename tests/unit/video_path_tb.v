@@ -69,18 +69,19 @@ module video_path_tb;
     frl_video_fifo #(
         .PACK_WIDTH(PACK_WIDTH)
     ) u_fifo (
-        .wclk    (vclk),
-        .wrst_n  (rst_n),
-        .wr_valid(wr_valid),
-        .wr_data (wr_data),
-        .wr_space(wr_space),
-        .rclk    (lclk),
-        .rrst_n  (rst_n),
-        .rd_en   (rd_en),
-        .rd_addr (rd_addr),
-        .rd_slice(rd_slice),
-        .rd_words(rd_words),
-        .wr_words(wr_words)
+        .wclk     (vclk),
+        .wrst_n   (rst_n),
+        .wr_valid (wr_valid),
+        .wr_data  (wr_data),
+        .wr_space (wr_space),
+        .rclk     (lclk),
+        .rrst_n   (rst_n),
+        .rd_en    (rd_en),
+        .rd_addr  (rd_addr),
+        .rd_slice (rd_slice),
+        .rd_words (rd_words),
+        .wr_words (wr_words),
+        .test_mode(1'b0)
     );
 
     integer errors = 0;
