@@ -20,7 +20,32 @@ namespace eval frl_balance {
   # ps: a group gets one more buffer while the middle of its arrivals is early
   # by more than half this step, about one BUFx2 at the slow corner
   variable step 20.0
+  # ps: a register file's clock arrives this far ahead of the domain's latest
+  # register, so that the file's 50 ps hold is met by arrival while the
+  # domain's skew keeps 15 ps to its 80 ps limit for the estimate's error
+  variable macro_window 55.0
+  # ps: aclk's registers come this far ahead of vclk's at SS
+  variable aclk_lead 25.0
   variable report {}
+  variable register_range [dict create]
+}
+
+# A clock gate in a register file wrapper, whose output reaches a macro pin.
+proc frl_balance::is_macro_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+      foreach sink [sinks_below [$output getNet]] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 proc frl_balance::is_tree_cell {inst} {
@@ -118,6 +143,8 @@ proc frl_balance::run {} {
   variable block
   variable rounds
   variable report
+  variable macro_window
+  variable register_range
   variable step
   set heads [dict create]
   foreach entry $::frl_balance_groups {
@@ -130,7 +157,17 @@ proc frl_balance::run {} {
   }
   set index 0
   dict for {domain iterms} $heads {
-    for {set round 0} {$round <= $rounds} {incr round} {
+    set macro_gates [dict create]
+    foreach iterm $iterms {
+      dict set macro_gates $iterm [is_macro_gate $iterm]
+    }
+    lappend report [format "clock_balance: %s %d register file gates" $domain \
+      [llength [lsearch -all [dict values $macro_gates] 1]]]
+    # The register groups are balanced first. The register file gates follow
+    # once the registers' latest arrival has settled, since each buffer that
+    # a register group overshoots by moves that arrival.
+    set phase registers
+    for {set round 0} {$round <= 2 * $rounds} {incr round} {
       estimate_parasitics -placement
       set spreads {}
       foreach iterm $iterms {
@@ -139,33 +176,93 @@ proc frl_balance::run {} {
       # The target is the latest middle before any buffer goes in, so that a
       # group that overshoots by part of a buffer does not move it.
       if {$round == 0} {
-        set target [tcl::mathfunc::max {*}[lmap figures $spreads {
-          expr {$figures == "" ? -1e9 : [lindex $figures 2]}}]]
+        set target [tcl::mathfunc::max {*}[lmap iterm $iterms figures $spreads {
+          expr {$figures == "" || [dict get $macro_gates $iterm] ? -1e9 : [lindex $figures 2]}}]]
       }
       set low [tcl::mathfunc::min {*}[lmap figures $spreads {lindex $figures 0}]]
       set high [tcl::mathfunc::max {*}[lmap figures $spreads {lindex $figures 1}]]
-      lappend report [format "clock_balance: %s round %d, %d groups, arrivals %.1f to %.1f ps, target middle %.1f ps" \
-        $domain $round [llength $iterms] $low $high $target]
-      if {$round == $rounds} {
+      set register_low [tcl::mathfunc::min {*}[lmap iterm $iterms figures $spreads {
+        expr {$figures == "" || [dict get $macro_gates $iterm] ? 1e9 : [lindex $figures 0]}}]]
+      set register_high [tcl::mathfunc::max {*}[lmap iterm $iterms figures $spreads {
+        expr {$figures == "" || [dict get $macro_gates $iterm] ? -1e9 : [lindex $figures 1]}}]]
+      dict set register_range $domain [list $register_low $register_high]
+      set macro_target [expr {$register_high - $macro_window}]
+      lappend report [format "clock_balance: %s round %d, %d groups, arrivals %.1f to %.1f ps, registers %.1f to %.1f ps, target middle %.1f ps, register files %.1f ps" \
+        $domain $round [llength $iterms] $low $high $register_low $register_high $target $macro_target]
+      if {$round == 2 * $rounds} {
         break
       }
       # A buffer goes in where the group is early by more than half a buffer.
       set padded 0
       foreach iterm $iterms figures $spreads {
-        if {$figures == ""} {
+        if {$figures == "" || [dict get $macro_gates $iterm] != ($phase == "macros")} {
           continue
         }
-        if {$target - [lindex $figures 2] > $step / 2.0} {
+        set aim [expr {$phase == "macros" ? $macro_target : $target}]
+        if {$aim - [lindex $figures 2] > $step / 2.0} {
           pad $iterm [incr index]
           incr padded
         }
       }
       if {$padded == 0} {
-        break
+        if {$phase == "macros"} {
+          break
+        }
+        set phase macros
       }
     }
   }
   lappend report "clock_balance: $index delay buffers"
+}
+
+# ACLK BEHIND VCLK
+# aclk is vclk divided by 2 with aligned edges, and its whole tree, built by
+# the builder over one strip, reached its registers about 110 ps ahead of
+# vclk's (route_09), which every path between the two lost, hold one way and
+# setup the other. Delay buffers go between the aclk mux and its tree until
+# the middle of aclk's arrivals comes within aclk_lead of that of vclk's
+# registers. They sit behind the mux, so scan_clk passes them too and its
+# aclk entry needs that much less delay. The lead keeps aclk inside vclk's
+# spread, whose register files come earlier still, and leaves room for the
+# aclk entry, 175 um long and the slowest of the three under scan_clk, which
+# would otherwise set the insertion of every tree in shift.
+proc frl_balance::aclk_group {} {
+  variable aclk_lead
+  variable block
+  variable db
+  variable delay_master
+  variable register_range
+  variable report
+  variable step
+  lassign [dict get $register_range vclk_trunk] vclk_low vclk_high
+  set vclk_middle [expr {($vclk_low + $vclk_high) / 2.0 - $aclk_lead}]
+  set mux [$block findInst u_aclk_mux.u_mux]
+  if {$mux == "NULL"} {
+    utl::error FLW 976 "aclk balance: no instance u_aclk_mux.u_mux."
+  }
+  set output [$mux findITerm Y]
+  set master [$db findMaster $delay_master]
+  lassign [$mux getLocation] x y
+  for {set count 0} {$count <= 12} {incr count} {
+    estimate_parasitics -placement
+    lassign [spread $output] low high middle
+    lappend report [format "clock_balance: aclk %d buffers, arrivals %.1f to %.1f ps, vclk registers %.1f to %.1f ps, aim %.1f ps" \
+      $count $low $high $vclk_low $vclk_high $vclk_middle]
+    if {$vclk_middle - $middle <= $step / 2.0} {
+      break
+    }
+    set name frl_aclk_delay_[expr {$count + 1}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set tree_net [$output getNet]
+    set net [odb::dbNet_create $block ${name}_in]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tree_net
+  }
 }
 
 # SCAN CLOCK ENTRIES
@@ -188,21 +285,24 @@ proc frl_balance::scan_middles {} {
   set output [exec env FRL_ODB=$copy openroad -no_init -no_splash -threads 1 -exit $::frl_scan_means_script 2>@1]
   set earliest [dict create]
   set latest [dict create]
+  set registers [dict create]
   foreach line [split $output \n] {
     if {[regexp {^LATEST (\S+) ([-0-9.]+)$} $line -> domain value]} {
       dict set latest $domain $value
     } elseif {[regexp {^EARLIEST (\S+) ([-0-9.]+)$} $line -> domain value]} {
       dict set earliest $domain $value
+    } elseif {[regexp {^REGISTERS (\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> domain low high]} {
+      dict set registers $domain [list $low $high]
     }
   }
-  if {[dict size $latest] != 3 || [dict size $earliest] != 3} {
+  if {[dict size $latest] != 3 || [dict size $earliest] != 3 || [dict size $registers] != 3} {
     utl::error FLW 973 "Scan clock balance: no earliest and latest arrival for every domain:\n$output"
   }
   file delete $copy
   set middles [dict create]
   dict for {domain value} $latest {
-    dict set middles $domain [list [dict get $earliest $domain] $value \
-      [expr {([dict get $earliest $domain] + $value) / 2.0}]]
+    lassign [dict get $registers $domain] low high
+    dict set middles $domain [list [dict get $earliest $domain] $value [expr {($low + $high) / 2.0}]]
   }
   return $middles
 }
@@ -314,7 +414,13 @@ proc frl_balance::switch_registers {} {
 }
 
 set ::frl_scan_means_script [file join [file dirname [info script]] scan_clock_means.tcl]
+# The functional trees are balanced with test_mode at 0: left free, the
+# arrival at their registers came from test_mode's input delay through the
+# mux selects, 3.8 ns after the clock edge.
+set_case_analysis 0 [get_ports test_mode]
 frl_balance::run
+frl_balance::aclk_group
+unset_case_analysis [get_ports test_mode]
 frl_balance::scan_clk
 frl_balance::switch_registers
 foreach line $frl_balance::report {

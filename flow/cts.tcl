@@ -17,14 +17,27 @@ replace_cell u_clock_switch.u_lo_test_mux AO22x2_ASAP7_75t_SL
 replace_cell u_clock_switch.u_output OR2x4_ASAP7_75t_SL
 replace_cell u_vclk_mux.u_mux AO22x2_ASAP7_75t_SL
 replace_cell u_aclk_mux.u_mux AO22x2_ASAP7_75t_SL
+# A register file port's gate drives the macro's 25 fF clock pin alone, which
+# took an ICGx1 126 ps at SS with a 269 ps edge, so those gates are x4.
 set clock_gates 0
+set macro_gates 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
-    replace_cell [$inst getName] ICGx1_ASAP7_75t_SL
-    incr clock_gates
+  if { [[$inst getMaster] getName] != "ICGx1_ASAP7_75t_R" } {
+    continue
+  }
+  set master ICGx1_ASAP7_75t_SL
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set master ICGx4_ASAP7_75t_SL
+    }
+  }
+  replace_cell [$inst getName] $master
+  incr clock_gates
+  if { $master == "ICGx4_ASAP7_75t_SL" } {
+    incr macro_gates
   }
 }
-puts "cts: $clock_gates clock gates in SLVT"
+puts "cts: $clock_gates clock gates in SLVT, $macro_gates of them at the register files in x4"
 
 # SCAN CHAINS
 # Stitched by location on the placed flops, before the trees, so that the
@@ -38,11 +51,9 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 detailed_placement
 
 # MACRO CLOCK PINS
-# The tree builder puts register files on a macro tree of their own, clocked
-# well ahead of the flops that write and read them. Their clock pins leave the
-# tap nets here, and post_cts.tcl joins each to the nearest leaf of its tap's
-# tree. A pin stays where its tap has no other sink.
-set ::macro_clock_pins {}
+# Each register file port has a clock gate of its own in its wrapper, which
+# clock_tree.tcl hangs on a trunk node like any gate.
+set macro_clock_pins 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -52,28 +63,21 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$iterm getNet]
-    if { $net == "NULL" } {
-      utl::error FLW 951 "Clock pin [$iterm getName] of a macro is unconnected before the tree."
-    }
-    set others 0
-    foreach other [$net getITerms] {
-      if { [$other isInputSignal] && ![[$other getInst] isBlock] } {
-        incr others
+    set gated 0
+    if { $net != "NULL" } {
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]] } {
+          set gated 1
+        }
       }
     }
-    if { $others == 0 } {
-      puts "cts: [$iterm getName] stays on [$net getName], which has no other sink"
-      continue
+    if { !$gated } {
+      utl::error FLW 951 "Clock pin [$iterm getName] of a macro is not driven by a clock gate."
     }
-    lappend ::macro_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    incr macro_clock_pins
   }
 }
-
-if { [llength $::macro_clock_pins] == 0 } {
-  utl::error FLW 952 "No macro clock pin found before the tree."
-}
-puts "cts: [llength $::macro_clock_pins] macro clock pins taken off their clock nets"
+puts "cts: $macro_clock_pins macro clock pins behind clock gates"
 
 # BUILDER ARGUMENTS
 # ORFS reads CTS_ARGS after this hook. Only the listed nets get trees, so the

@@ -63,22 +63,30 @@ proc sinks_under {inst_name} {
         }
       } else {
         lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+        if {[[$load getMaster] isBlock]} {
+          dict set ::macro_pins "[$load getName]/[[$iterm getMTerm] getName]" 1
+        }
       }
     }
   }
   return $found
 }
 
+set ::macro_pins [dict create]
 lassign [::clock_arrival::measure scan_clk] name pins means
 foreach {domain inst_name} {vclk u_vclk_mux.u_mux aclk u_aclk_mux.u_mux lclk u_clock_switch.u_output} {
   set sum 0.0
   set latest ""
   set earliest ""
   set count 0
+  set register_arrivals {}
   foreach pin_name [sinks_under $inst_name] {
     set pin [get_pins -quiet $pin_name]
     if {$pin != "" && [dict exists $pins $pin]} {
       set arrival [lindex [dict values [dict get $pins $pin]] 0]
+      if {![dict exists $::macro_pins $pin_name]} {
+        lappend register_arrivals $arrival
+      }
       set sum [expr {$sum + $arrival}]
       if {$latest == "" || $arrival > $latest} {
         set latest $arrival
@@ -96,6 +104,8 @@ foreach {domain inst_name} {vclk u_vclk_mux.u_mux aclk u_aclk_mux.u_mux lclk u_c
   puts [format "MEAN %s %.1f" $domain [expr {[sta::time_sta_ui [expr {$sum / $count}]]}]]
   puts [format "LATEST %s %.1f" $domain [sta::time_sta_ui $latest]]
   puts [format "EARLIEST %s %.1f" $domain [sta::time_sta_ui $earliest]]
+  puts [format "REGISTERS %s %.1f %.1f" $domain [sta::time_sta_ui [tcl::mathfunc::min {*}$register_arrivals]] \
+    [sta::time_sta_ui [tcl::mathfunc::max {*}$register_arrivals]]]
 }
 
 # The clock switch's own registers take the test mux outputs ahead of the

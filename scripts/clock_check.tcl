@@ -137,6 +137,27 @@ dict for {tree root} $root_insts {
   }
 }
 
+# ACLK AND VCLK TOGETHER
+# aclk is vclk divided by 2 with aligned edges, and the paths between the two are timed as synchronous, so
+# in operation their two trees are also held to the skew limit as one set.
+if { $mode == "frl_tx_full" || $mode == "frl_tx_fallback" } {
+  set values {}
+  foreach tree {aclk vclk} {
+    if { ![dict exists $latencies $tree] } {
+      stop "no arrival on the $tree tree in $mode"
+    }
+    lappend values {*}[dict values [dict get $latencies $tree]]
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  puts [format "FIGURE clock_aclk_vclk_skew_ps %.1f" $skew]
+  if { $skew > $skew_limit } {
+    puts [format "FAIL clock: aclk and vclk skew %.1f ps over %.0f ps as one group" $skew $skew_limit]
+    incr failed
+  } else {
+    puts [format "PASS clock: aclk and vclk skew %.1f ps within %.0f ps as one group" $skew $skew_limit]
+  }
+}
+
 # WHOLE SCAN DOMAIN
 # In shift scan_clk reaches the vclk, aclk and lclk trees through their test muxes, and shift and capture
 # paths run between the trees, so the three trees are also held to the skew limit as one set, and so is

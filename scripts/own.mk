@@ -18,7 +18,7 @@ export FLOW_HOME
 
 .PHONY: own-checks switch-check switch-check-bad x-check x-check-bad slvt-check slvt-check-bad \
 	utilization-check utilization-check-bad gray-skew-check gray-skew-check-bad clock-check clock-check-bad \
-	clock-check-shift-bad clock-split worst-paths capture-pairs
+	clock-check-group-bad clock-check-shift-bad clock-split worst-paths capture-pairs
 
 own-checks: switch-check x-check slvt-check gray-skew-check clock-check
 
@@ -119,6 +119,12 @@ clock-check-%: $(OWN_SEQ_DIR)/ready
 clock-check-bad:
 	@mkdir -p $(OWN_WORK)
 	$(call expect_failure,clock-check-full,FAIL clock: aclk insertion,OWN_WORK=$(OWN_WORK)/bad \
+	  CLOCK_EDITS=tests/cases/clock_bad.tcl)
+
+# The same load moves aclk away from vclk, which the check of the two trees as one group must see.
+clock-check-group-bad:
+	@mkdir -p $(OWN_WORK)
+	$(call expect_failure,clock-check-full,FAIL clock: aclk and vclk skew,OWN_WORK=$(OWN_WORK)/bad \
 	  CLOCK_EDITS=tests/cases/clock_bad.tcl)
 
 # The aclk tree alone is made late on its scan_clk entry, so its own skew stays and only the spread
