@@ -41,6 +41,9 @@ export POST_FLOORPLAN_TCL  = $(FRL_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FRL_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FRL_ROOT)/flow/pins.tcl
 export FRL_UTILIZATION     = 53
+# The outline that 53% gave at RTL freeze, in um (route_09)
+export FRL_DIE_WIDTH       = 163.296
+export FRL_DIE_HEIGHT      = 102.060
 export FRL_ASPECT          = 1.6
 export FRL_CORE_MARGIN     = 2.16
 export FRL_PIN_CHANNEL_MIN = 2.16
@@ -65,8 +68,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
-# ps, the library's time unit
-export HOLD_SLACK_MARGIN = 20
+# ps, the library's time unit. The tree stage lifts hold to a small margin
+# only. Trials of the gated register files read 301 hold endpoints in full
+# at FF below 0 ps before the repair; at 20 ps the repair found 3,697 and put
+# in 2,575 buffers, at 5 ps (with aclk moved behind vclk as well) it found
+# 545 and put in 547. The routed ECO brings every mode to its own margin
+# (flow/flow.mk).
+export HOLD_SLACK_MARGIN = 5
 export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL       = $(FRL_ROOT)/flow/cts.tcl
 export POST_CTS_TCL      = $(FRL_ROOT)/flow/post_cts.tcl

@@ -55,6 +55,21 @@ set die_height [expr {$core_height + 2.0 * $margin}]
 set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 
+# FIXED OUTLINE
+# The outline is fixed from RTL freeze on, so a later netlist only moves the
+# starting utilization, which the floorplan check holds to its target.
+if { [info exists ::env(FRL_DIE_WIDTH)] && $::env(FRL_DIE_WIDTH) != "" } {
+  puts [format "Floorplan: the netlist alone would give a die of %.3f x %.3f um" $die_width $die_height]
+  set die_width $::env(FRL_DIE_WIDTH)
+  set die_height $::env(FRL_DIE_HEIGHT)
+  set core_width [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  if { abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+       || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 } {
+    utl::error FLW 903 "The fixed die $die_width x $die_height um puts the core off the row and site grid."
+  }
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -153,3 +153,6 @@ if { $unplaced != {} } {
   utl::error FLW 934 "Ports without a place: $unplaced"
 }
 puts "Pins: [llength [$block getBTerms]] ports placed"
+
+# TIE CELLS
+source [file join [file dirname [info script]] tie_cells.tcl]
