@@ -49,7 +49,7 @@ include flow/scan.mk
 SIGNOFF_OUT  := $(BUILD)/signoff/frl_tx
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_OWN  := switch-check x-check slvt-check gray-skew-check clock-check scan-check utilization-check
-SIGNOFF_REPORTS := clock-split worst-paths capture-pairs hold-buffers power-groups macro-clocks
+SIGNOFF_REPORTS := clock-split worst-paths capture-pairs hold-buffers power-groups macro-clocks scan-estimate eco-gap
 SIGNOFF_OWN_SETTINGS := X_NETLIST=$(abspath $(FLOW_RESULTS))/6_final.v SLVT_DESIGN=$(FINAL_ODB) \
 	GRAY_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) WORST_ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)
 

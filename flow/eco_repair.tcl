@@ -18,6 +18,18 @@ set block [ord::get_db_block]
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# The library's hold buffers (HB1xp67 to HB4xp67) fall under *xp* above.
+# FRL_ECO_DELAY_CELLS frees the named ones for the repair (flow/flow.mk).
+if { [info exists ::env(FRL_ECO_DELAY_CELLS)] && $::env(FRL_ECO_DELAY_CELLS) != "" } {
+  foreach pattern $::env(FRL_ECO_DELAY_CELLS) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if { [llength $cells] == 0 } {
+      utl::error FLW 990 "ECO delay cells: no library cell matches $pattern."
+    }
+    unset_dont_use $cells
+    puts "eco: [llength $cells] library cells $pattern free for the repair"
+  }
+}
 
 # PARASITICS AND CONSTRAINTS
 # Routed nets take the extracted SPEF; nets that earlier sessions made or

@@ -43,7 +43,7 @@ FLOW_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 
 # the tree stage's scan clock balance; only the flow SDC and the files that it
 # sources are read from the floorplan on.
 FLOW_HOOKS.2_1_floorplan       := flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl constraints/frl_tx_flow.sdc $(wildcard constraints/*.tcl)
-FLOW_HOOKS.2_2_floorplan_macro := flow/macros.tcl flow/pins.tcl
+FLOW_HOOKS.2_2_floorplan_macro := flow/macros.tcl flow/pins.tcl flow/tie_cells.tcl
 FLOW_HOOKS.2_4_floorplan_pdn   := flow/m7_tracks.tcl flow/pdn.tcl flow/pdn_landings.tcl
 FLOW_HOOKS.3_3_place_gp        := flow/clock_sources.tcl
 FLOW_HOOKS.3_5_place_dp        := flow/report_place.tcl flow/supply_rc.tcl
@@ -117,12 +117,27 @@ ECO_ODB    := $(FLOW_RESULTS)/5_4_eco.odb
 ECO_STEPS  := FF_full FF_fallback FF_shift SS_full SS_fallback SS_shift
 ECO_INPUTS := flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/corner_libraries.tcl \
 	$(wildcard constraints/*.sdc constraints/*.tcl)
-# The repair times its new nets on the placement estimate, which gives a
-# short net between neighbouring cells more capacitance than its wire gets:
-# route_06's worst FF hold path (aclk to vclk, six hold buffers) read 14.4 ps
-# in the ECO and 5.7 ps once routed and extracted, with a margin of 12 ps.
-# At 20 ps the same loss would leave about 11 ps.
-ECO_HOLD_MARGIN := 20
+# The margin of each mode is the hold target of the block (10 ps at FF)
+# plus the largest gap measured between the ECO's own worst hold after its
+# repair and sign-off's worst hold on the database that the ECO wrote:
+#
+#   run       mode   ECO after  sign-off  gap
+#   route_09  full   14.3       12.1      2.2
+#   route_09  shift  14.3       11.7      2.6
+#   trial_10a full   11.8       11.1      0.7
+#   trial_10a shift  13.0        8.6      4.4
+#
+# In shift the worst paths start at input ports, whose budgets count from
+# the scan_clk arrival at the registers, which the ECO reads before its new
+# nets are routed. make eco-gap sets the two figures side by side after
+# each run.
+ECO_HOLD_MARGIN := 13
+ECO_HOLD_MARGIN_SHIFT := 15
+# The library's hold buffers, which the flow's list bars with every cell
+# below x1, are free for the ECO alone. On trial_10a's routed database they
+# took the ECO from 1,085 to 859 cells, and detailed routing and sign-off's
+# DRC stayed clean (trial_10b, runs/route_10.rst).
+ECO_DELAY_CELLS ?= HB*xp67_ASAP7_75t_*
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 ECO_SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib)
 
@@ -145,7 +160,7 @@ $(ECO_ODB): $(ECO_IN) $(ECO_INPUTS)
 	previous=$(ECO_IN); \
 	for step in $(ECO_STEPS); do \
 	  FRL_ROOT=$(CURDIR) FRL_ECO_CORNER=$${step%_*} FRL_ECO_MODE=$${step#*_} FRL_ECO_LIBS=$(ECO_WORK)/lib \
-	    FRL_ECO_IN=$$previous FRL_ECO_SPEF=$(ECO_WORK)/routed.spef FRL_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    FRL_ECO_IN=$$previous FRL_ECO_SPEF=$(ECO_WORK)/routed.spef FRL_ECO_HOLD_MARGIN=$$(if [ $${step#*_} = shift ]; then echo $(ECO_HOLD_MARGIN_SHIFT); else echo $(ECO_HOLD_MARGIN); fi) FRL_ECO_DELAY_CELLS='$(ECO_DELAY_CELLS)' \
 	    FRL_ECO_OUT=$(ECO_WORK)/$$step.odb $(ECO_OPENROAD) flow/eco_repair.tcl > $(ECO_WORK)/$$step.log 2>&1 \
 	    || { tail -20 $(ECO_WORK)/$$step.log; exit 1; }; \
 	  grep '^eco' $(ECO_WORK)/$$step.log; \

@@ -25,7 +25,14 @@ source $root/constraints/frl_tx_shift.sdc
 # here; only scan_clk is defined, so the test muxes pass nothing else.
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# FRL_SPEF, when set, replaces the estimate by extracted parasitics, so that
+# make scan-estimate can set the two readings of one routed database side by
+# side.
+if {[info exists ::env(FRL_SPEF)] && $::env(FRL_SPEF) != ""} {
+  read_spef $::env(FRL_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 proc is_tree_cell {inst} {

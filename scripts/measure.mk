@@ -25,7 +25,7 @@ MEASURE_CLASSES := $(MEASURE_WORK)/instance_classes.tsv
 export FLOW_HOME
 
 .PHONY: measure hold-buffers hold-buffers-bad power-groups power-groups-bad macro-clocks macro-clocks-bad \
-	measure-bad
+	measure-bad scan-estimate scan-estimate-bad eco-gap eco-gap-bad
 
 measure: power-groups hold-buffers macro-clocks
 
@@ -104,3 +104,45 @@ macro-clocks: hold-buffers
 macro-clocks-bad: hold-buffers
 	-$(call macro_clocks_run,$(MEASURE_WORK)/bad/macro_clocks,full:SS,tests/cases/macro_clocks_bad.tcl)
 	$(call measure_expect_failure,$(MEASURE_WORK)/bad/macro_clocks,FAIL macro_clocks: .*/wclk has clocks {})
+
+# SCAN ENTRY ESTIMATE AGAINST THE ROUTED TREES
+# flow/scan_clock_means.tcl, which the tree stage's scan entry balance reads,
+# run twice on the routed database at SS in shift: on the placement estimate
+# that the tree stage uses, and on the extracted parasitics. Each line gives
+# one figure of one tree (ps): estimate, extracted, extracted less estimate.
+SCAN_ESTIMATE_RUN = FLOW_HOME=$(FLOW_HOME) FRL_ODB=$(MEASURE_ODB) openroad -no_init -no_splash -threads 4 -exit \
+	flow/scan_clock_means.tcl
+
+define scan_estimate_run
+	@mkdir -p $(dir $(1)); status=0; \
+	  $(SCAN_ESTIMATE_RUN) > $(1)_estimate.log 2>&1 || status=1; \
+	  FRL_SPEF=$(2) $(SCAN_ESTIMATE_RUN) > $(1)_extracted.log 2>&1 || status=1; \
+	  python3 scripts/scan_estimate.py $(1)_estimate.log $(1)_extracted.log > $(1).txt 2>&1 || status=1; \
+	  if [ $$status != 0 ]; then tail -3 $(1)_estimate.log $(1)_extracted.log >> $(1).txt; \
+	    grep -q '^RESULT FAIL' $(1).txt || echo "RESULT FAIL" >> $(1).txt; fi; \
+	  cat $(1).txt; exit $$status
+endef
+
+scan-estimate:
+	$(call scan_estimate_run,$(MEASURE_WORK)/scan_estimate,$(MEASURE_SS_SPEF))
+
+# Extracted parasitics that are not there
+scan-estimate-bad:
+	-$(call scan_estimate_run,$(MEASURE_WORK)/bad/scan_estimate,$(MEASURE_WORK)/bad/no_such.spef)
+	$(call measure_expect_failure,$(MEASURE_WORK)/bad/scan_estimate,RESULT FAIL)
+
+# HOLD ECO AGAINST SIGN-OFF
+# The ECO's worst hold after its repair in each mode and corner against
+# sign-off's on the routed result: the gap that flow/flow.mk's margins allow for.
+ECO_GAP_LOGS = $(wildcard $(MEASURE_ECO_DIR)/[SF][SF]_*.log)
+
+eco-gap:
+	$(call measure_run,$(MEASURE_WORK)/eco_gap,ECOGAP,python3 scripts/eco_gap.py $(MEASURE_FIGURES) $(ECO_GAP_LOGS))
+
+# An ECO log cut before its repair ended
+eco-gap-bad:
+	@mkdir -p $(MEASURE_WORK)/bad
+	head -3 tests/cases/eco_gap_bad.log > $(MEASURE_WORK)/bad/FF_full.log
+	-$(call measure_run,$(MEASURE_WORK)/bad/eco_gap,ECOGAP,python3 scripts/eco_gap.py $(MEASURE_FIGURES) \
+	  $(MEASURE_WORK)/bad/FF_full.log)
+	$(call measure_expect_failure,$(MEASURE_WORK)/bad/eco_gap,FAIL eco_gap: .* has 0 .after. lines)
