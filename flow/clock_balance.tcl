@@ -24,8 +24,9 @@ namespace eval frl_balance {
   # register, so that the file's 50 ps hold is met by arrival while the
   # domain's skew keeps 15 ps to its 80 ps limit for the estimate's error
   variable macro_window 55.0
-  # ps: aclk's registers come this far ahead of vclk's at SS
-  variable aclk_lead 25.0
+  # ps: aclk's registers come this far ahead of vclk's at SS, where the
+  # register files' gates pull vclk's spread earlier
+  variable aclk_lead 10.0
   variable report {}
   variable register_range [dict create]
 }
@@ -219,13 +220,12 @@ proc frl_balance::run {} {
 # aclk is vclk divided by 2 with aligned edges, and its whole tree, built by
 # the builder over one strip, reached its registers about 110 ps ahead of
 # vclk's (route_09), which every path between the two lost, hold one way and
-# setup the other. Delay buffers go between the aclk mux and its tree until
-# the middle of aclk's arrivals comes within aclk_lead of that of vclk's
-# registers. They sit behind the mux, so scan_clk passes them too and its
-# aclk entry needs that much less delay. The lead keeps aclk inside vclk's
-# spread, whose register files come earlier still, and leaves room for the
-# aclk entry, 175 um long and the slowest of the three under scan_clk, which
-# would otherwise set the insertion of every tree in shift.
+# setup the other. Delay buffers go between the aclk pin and the mux's input
+# until the middle of aclk's arrivals comes within aclk_lead of that of
+# vclk's registers. They stand ahead of the mux so that scan_clk does not
+# pass them: behind it (trial_10a) they put the aclk entry, 175 um long and
+# the slowest of the three, 76 ps later still, and aclk's insertion under
+# scan_clk at 349.4 ps.
 proc frl_balance::aclk_group {} {
   variable aclk_lead
   variable block
@@ -237,8 +237,18 @@ proc frl_balance::aclk_group {} {
   lassign [dict get $register_range vclk_trunk] vclk_low vclk_high
   set vclk_middle [expr {($vclk_low + $vclk_high) / 2.0 - $aclk_lead}]
   set mux [$block findInst u_aclk_mux.u_mux]
-  if {$mux == "NULL"} {
-    utl::error FLW 976 "aclk balance: no instance u_aclk_mux.u_mux."
+  set port [$block findBTerm aclk]
+  if {$mux == "NULL" || $port == "NULL"} {
+    utl::error FLW 976 "aclk balance: no instance u_aclk_mux.u_mux or no port aclk."
+  }
+  set mux_input "NULL"
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm getInst] == $mux} {
+      set mux_input $iterm
+    }
+  }
+  if {$mux_input == "NULL" || [llength [[$port getNet] getITerms]] != 1} {
+    utl::error FLW 977 "aclk balance: the aclk port does not drive u_aclk_mux.u_mux alone."
   }
   set output [$mux findITerm Y]
   set master [$db findMaster $delay_master]
@@ -255,13 +265,13 @@ proc frl_balance::aclk_group {} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set tree_net [$output getNet]
-    set net [odb::dbNet_create $block ${name}_in]
+    set mux_net [$mux_input getNet]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
-    $output disconnect
-    $output connect $net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $tree_net
+    $mux_input disconnect
+    $mux_input connect $net
+    [$buffer findITerm A] connect $mux_net
+    [$buffer findITerm Y] connect $net
   }
 }
 

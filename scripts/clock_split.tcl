@@ -101,7 +101,7 @@ proc find_sink_lines { text sink } {
 }
 
 # STAGES
-# entry: clock port, scan_clk buffers and scan entry delay buffers, up to the test mux output
+# entry: clock port, scan_clk buffers, scan entry and aclk delay buffers, up to the test mux output
 # switch: the clock switch's ICG and OR cells (lclk only)
 # trunk, balance, gate: designed trunk buffers, delay buffers, functional clock gates
 # branch: builder buffers above the last one; leaf: the last buffer and its wire to the sink
@@ -131,7 +131,7 @@ proc split_path { sink lines } {
     if { $i == $last } {
       set stage leaf
     } elseif { $i <= $mux_index } {
-      if { $cell == "in" || $inst in $test_muxes || [regexp {^(frl_balance_scan_|clkbuf_|scan_clk_)} $inst] } {
+      if { $cell == "in" || $inst in $test_muxes || [regexp {^(frl_balance_scan_|frl_aclk_delay_|clkbuf_|scan_clk_)} $inst] } {
         set stage entry
       } else {
         stop "$name ($cell) on the clock path of $sink lies before the test mux and is no scan_clk buffer"
