@@ -18,7 +18,13 @@ VIEWS_SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_S
 
 .PHONY: views views-check views-check-bad
 
-views: final
+# The views take the database and the GDS that 'make final' wrote, and never
+# run a flow stage: sign-off reads the same GDS, and a stage run here could
+# write it again under it. The GDS's checksum goes into the layout log so that
+# a run record can set it beside sign-off's.
+views:
+	test -s $(FINAL_ODB) || { echo "views: no $(FINAL_ODB); run 'make final' first"; exit 1; }
+	test -s $(FINAL_GDS) || { echo "views: no $(FINAL_GDS); run 'make final' first"; exit 1; }
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/lib
 	test $(words $(VIEWS_SEQ_LIBS)) -eq 9
@@ -30,6 +36,7 @@ views: final
 # LAYOUT
 	test ! $(FINAL_GDS) -ot $(FINAL_ODB) || { echo "views: $(FINAL_GDS) is older than $(FINAL_ODB)"; exit 1; }
 	cp $(FINAL_GDS) $(VIEWS_DIR)/frl_tx.gds
+	echo "views: GDS sha256 $$(sha256sum < $(FINAL_GDS) | cut -c1-16), copied from make final's $(notdir $(FINAL_GDS))"
 	FRL_VIEWS_STEP=layout $(VIEWS_SETTINGS) $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
 	grep '^views' $(VIEWS_WORK)/layout.log
