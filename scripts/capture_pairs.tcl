@@ -56,8 +56,12 @@ foreach {name root} {switch u_clock_switch.u_hi_test_mux switch u_clock_switch.u
       set load [$iterm getInst]
       set master [$load getMaster]
       if { ![$master isBlock] && [regexp {^(BUF|INV|HB|ICG)} [$master getName]] } {
-        if { [string match ICG* [$master getName]] && [[$iterm getMTerm] getName] != "CLK" } {
-          continue
+        if { [string match ICG* [$master getName]] } {
+          if { [[$iterm getMTerm] getName] != "CLK" } {
+            continue
+          }
+          # A gate's enable is captured on the tree that clocks the gate.
+          dict set tree [$load getName] $name
         }
         foreach output [$load getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
