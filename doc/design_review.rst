@@ -249,7 +249,7 @@ argument.
        clock must lead the earliest launching register by about 20 ps at
        FF. A lead built from cells at SS halves at FF, and one bounded by
        the skew limit from the latest register leaves about 18 ps.
-     - The plan gives the lead its number (65 ps from the latest register
+     - The plan gives the lead its number (55 ps from the latest register
        at SS on the estimate) and repairs what it leaves short with buffers,
        in the tree stage and the ECO.
      - own report ``macro-clocks`` (each macro clock pin against its

@@ -251,10 +251,12 @@ In ``shift`` and capture ``test_mode`` opens every gate, as before.
 
 The macros' 50 ps hold on every input is met by clock arrival rather than by
 buffers. Each macro gate hangs on the trunk node above the taps, so its
-output comes ahead of the registers, and the tree stage pads it to 65 ps
+output comes ahead of the registers, and the tree stage pads it to 55 ps
 ahead of the domain's latest register at SS on the placement estimate. That
-leaves 15 ps of the 80 ps skew limit for the estimate's error. Cell delays at
-FF are about half those at SS, so the lead at FF is about 30 ps against the
+leaves 25 ps of the 80 ps skew limit for the estimate's error: a trial at
+65 ps read 73 ps of ``vclk`` and ``lclk`` skew on the estimate, too close to
+the limit. Cell delays at
+FF are about half those at SS, so the lead at FF is about 25 ps against the
 latest register and less against the earliest, while a hold path with no
 lead needs about 20 ps more than a register's clock-to-output at FF. Paths
 that the lead leaves short are repaired with buffers, and an own report lists
@@ -273,8 +275,12 @@ the tightest clock figure of the block.
 ``aclk`` is ``vclk`` divided by 2 with aligned edges, so the two trees are
 balanced as one group and the skew over every ``aclk`` and ``vclk`` sink is
 held to 80 ps in ``full`` and ``fallback``. The ``aclk`` tree gets the delay
-that brings it to ``vclk``'s arrival behind its test mux, which leaves its
-``scan_clk`` entry that much shorter.
+that brings the middle of its arrivals to 25 ps ahead of the middle of
+``vclk``'s register arrivals at SS, in delay buffers behind its test mux,
+which leaves its ``scan_clk`` entry that much shorter. The 25 ps keep
+``aclk`` inside ``vclk``'s spread, whose register files come earlier still,
+and keep the ``aclk`` entry (175 um, the slowest of the three under
+``scan_clk``) from setting the insertion of every tree in ``shift``.
 
 Area and outline
 ----------------

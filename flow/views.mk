@@ -76,7 +76,7 @@ views-check:
 	  grep -E '^views|^Error' $(VIEWS_WORK)/check_$$mode.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "RESULT views FAIL:$$failed"; exit 1; fi; \
-	echo "RESULT views PASS: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR) read back"
+	echo "RESULT views PASS: $(words $(VIEWS_FILES)) views in $(patsubst $(CURDIR)/%,%,$(VIEWS_DIR)) read back"
 
 # DAMAGED VIEWS
 # Each case is a sed script that names the file it damages, the line that
