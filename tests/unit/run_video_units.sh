@@ -166,6 +166,8 @@ broken gate_without_latch "while the clock is high: macro write clock rose" \
         .SE  (test_mode),
         .GCLK(gclk)
     );" "    assign gclk = clk & (enable | test_mode);" 1
+broken gate_clock_inverted "macro write clock rose" \
+    frl_clock_gate.v ".CLK (clk)," ".CLK (~clk)," 1
 
 if [ $failures -ne 0 ]; then
     echo "FAIL $failures bench runs"
