@@ -43,7 +43,10 @@ Clocks
 
 The block declares ``aclk`` as a clock generated from ``vclk`` and times the
 paths between them as synchronous, so the two edges must be aligned at the
-pins. The fabric's registers on the video, island, AXI4-Lite and SCDC ports
+pins (Design review, R30). The two trees are balanced as one group inside
+the block, so an offset of the hub's ``aclk`` at its pin adds to one
+direction's hold and takes from the other's setup. The block tolerates an
+offset up to the slack of those paths, given under Figures. The fabric's registers on the video, island, AXI4-Lite and SCDC ports
 must hang on the same balanced ``vclk`` and ``aclk`` trees as the block's
 registers, because those port budgets count from the mean clock arrival at
 the block's registers (the arrivals are given under Figures).
@@ -376,6 +379,13 @@ Test ports:
   levels.
 * On the tester ``test_mode`` stays high through every pattern, and
   ``scan_en`` is high for shifting and low for the capture edge.
+* Scan leaves the enables of the 36 register file clock gates untested
+  (Design review, R29). ``test_mode`` opens every gate through shift and
+  capture, and a gate's output reaches only its macro, so a defect that
+  holds a gate's enable or latch at 0 stops one macro port in operation and
+  no scan pattern observes it. The hub's test plan must cover those faults
+  with a functional pattern that writes and reads every register file, or
+  count them as untested.
 
 .. list-table:: A reset of one domain alone (Baraboo-FRL interface, section Clocks and resets)
    :header-rows: 1

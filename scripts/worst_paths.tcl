@@ -243,6 +243,20 @@ foreach row [lsort -index 0 $rows] {
 foreach line $out {
   puts $line
 }
+# ACLK AND VCLK
+# The worst path each way between the two clocks, the offset at their pins that the block tolerates.
+if { $mode != "shift" } {
+  foreach {from to} {aclk vclk vclk aclk} {
+    set pair [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
+    if { [llength $pair] == 0 } {
+      stop "no $check path from $from to $to in $mode"
+    }
+    set path [lindex $pair 0]
+    puts [format "note: $mode $corner $check from %s to %s: worst slack %.1f ps, %s to %s" $from $to \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
 puts "note: $mode $corner $check: [llength $rows] paths in [dict size $rank] groups ([join [dict keys $rank] {, }]), groups left out: $skipped_groups"
 puts "RESULT PASS"
 exit 0
