@@ -165,6 +165,7 @@ broken() {
     broken_case training_pass_dropped frl_training.v \
         "end else if ((scdc_new || pass_waiting) && halted) begin" "end else if (scdc_new && halted) begin"
     broken_case link_rate_reset frl_link_regs.v "            if (on_lo) begin" "            if (1'b1) begin"
+    broken_case link_lane_clock_open frl_link_regs.v "phy_lane_en[lane] || drain != 3'd0;" "phy_lane_en[lane] || 1'b1;"
     broken_case regs_clear_wins frl_regs.v \
         "irq_status <= (irq_status & ~irq_clear) | irq_events;" \
         "irq_status <= (irq_status | irq_events) & ~irq_clear;"
