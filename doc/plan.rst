@@ -275,20 +275,50 @@ the tightest clock figure of the block.
 ``aclk`` is ``vclk`` divided by 2 with aligned edges, so the two trees are
 balanced as one group and the skew over every ``aclk`` and ``vclk`` sink is
 held to 80 ps in ``full`` and ``fallback``. The ``aclk`` tree gets the delay
-that brings the middle of its arrivals to 25 ps ahead of the middle of
-``vclk``'s register arrivals at SS, in delay buffers behind its test mux,
-which leaves its ``scan_clk`` entry that much shorter. The 25 ps keep
-``aclk`` inside ``vclk``'s spread, whose register files come earlier still,
-and keep the ``aclk`` entry (175 um, the slowest of the three under
-``scan_clk``) from setting the insertion of every tree in ``shift``.
+that brings the middle of its arrivals to 10 ps ahead of the middle of
+``vclk``'s register arrivals at SS, in delay buffers between the ``aclk`` pin
+and its test mux. Behind the mux ``scan_clk`` would pass them too, on top of
+the ``aclk`` entry (175 um, the slowest of the three), and that put ``aclk``
+at 349.4 ps under ``scan_clk`` in trial_10a.
+
+Hold repair
+-----------
+
+Hold is repaired twice. The tree stage lifts every path at FF to 5 ps on
+the placement estimate, and the ECO on the routed database lifts every
+path, one mode and one corner a session, to the margin of its mode. That
+margin is the 10 ps that the block keeps at FF plus the largest gap
+measured between the ECO's own worst hold after its repair and sign-off's
+on the database that the ECO wrote: 2.2 ps in ``full`` and 4.4 ps in
+``shift`` over route_09 and trial_10a, so 13 ps and 15 ps. The gap is
+largest in ``shift``, whose worst paths start at input ports whose budgets
+count from the ``scan_clk`` arrival at the registers. ``make eco-gap``
+gives the gap of every run.
+
+Most of what the repair adds serves scan shift paths, where a flop's ``QN``
+drives the next flop's ``SI`` with no logic between. The platform bars every
+cell below x1 drive, and with it the library's hold buffers (``HB1xp67`` to
+``HB4xp67``), so a repair of BUFx2 cells needs two or three per path. The
+ECO alone may use the hold buffers: on trial_10a's routed database they took
+its repair from 1,085 to 859 cells, and detailed routing and sign-off's DRC
+stayed clean (trial_10b). The tree stage keeps the platform's list, since
+the hold buffers were not tried before routing.
 
 Area and outline
 ----------------
 
 The outline is 1.6:1 wide, sized by 53% starting utilization (standard cells
-and macros over the core area). The macros take 4,962 um2 (16 of 8.36 by 33.6
-um and 2 of 8.36 by 28.0 um). The first synthesis sets the cell area and with
-it the core; the figures of each run are in the run records. The macro row
+and macros over the core area) at RTL freeze, and fixed from then on at
+163.296 by 102.060 um. The macros take 4,962 um2 (16 of 8.36 by 33.6
+um and 2 of 8.36 by 28.0 um). A later netlist moves only the starting
+utilization, which must stay within one point of 53%: the gated register
+files give 53.18%, where sizing by 53% would have grown the die to
+16,754 um2. The figures of each run are in the run records.
+
+The wrappers tie the 64 write mask pins of every register file high. The
+floorplan's tie repair gives each of them a tie cell of its own, 1,152 cells
+at the macros' pin edges, so after macro placement each run of eight
+neighbouring tied pins of one macro shares one tie cell (144 in all). The macro row
 alone needs about 170 um of width, which a 53% outline provides down to about
 31,000 cells.
 

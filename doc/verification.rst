@@ -129,18 +129,26 @@ review finding R3, as requiring it.
 Neither the mutation check nor coverage runs while a run fails with no
 mutant on, so both stand as failed in the run above. We ran them on a
 scratch configuration that names the other eleven runs (``signoff run ...
---only mutants,coverage -j 4``). The mutation check caught 28 of 30 mutants
-(93.3%) in the general draw and 20 of 20 in the control draw, and set aside
-mutant 12 (``test_mode`` stuck at 0 at the ``SE`` pin of a clock gate) by the
-rule for inputs that ``[[inserted]]`` holds at 0. Coverage reached 99.7% of
-lines (1073 of 1076) and 99.0% of branches (577 of 583). The two survivors
-change no port value, by our reading of the RTL; neither is proved.
+--only mutants,coverage -j 4``). On the RTL with the register file clock
+gates (``make bench`` at 5a3294c, the signoff run of route_10 alike) the
+mutation check caught 27 of 30 mutants (90.0%) in the general draw and 20 of
+20 in the control draw, and coverage reached 99.7% of lines (1071 of 1074)
+and 99.0% of branches (577 of 583). The three survivors change no port value
+of the zero-delay bench, by our reading of the RTL; none is proved.
 
-* Mutant 8 holds the clock gate of lane 3 open. A lane whose enable is low
-  gets pattern code 15 and drives 0 from its own pipeline whether it is
-  clocked or not. When it turns on again it is idle with a new pattern, so
-  its scrambler restarts from the seed and its RS remainder is cleared before
-  any character leaves.
+* Mutant 4 inverts the clock of the write gate of ``g_macro[9]``, so that
+  register file writes on the falling edge of ``vclk``. Its data and enable
+  come from registers of the rising edge and stay put for the whole cycle, so
+  the write is the same in a zero-delay run. At the layout it is a timing
+  fault. The gating unit bench checks that every macro clock edge comes at a
+  rising edge of its port's clock, and its copy with the gate's clock
+  inverted fails there (``gate_clock_inverted``).
+* Mutant 9 holds ``lane_on`` high, so a lane's clock gate never closes
+  after the drain. A lane whose enable is low gets pattern code 15 and
+  drives 0 from its own pipeline whether it is clocked or not, so only power
+  changes. The training unit bench checks that the lane clocks stop, and its
+  copy of the link registers with ``lane_on`` held high fails there
+  (``link_lane_clock_open``).
 * Mutant 24 inverts bit 1 of ``line_words`` at the register output, which
   also feeds the register's hold path, so the bit toggles in every cycle
   without a line start. The word count is read only by the header write, two
@@ -202,7 +210,7 @@ assertion in the scheduler does; the bench bounds it end to end). A
 last 65,536 units. Saturation of ``LINES_ADJUSTED``, ``PACKETS_MALFORMED``
 and the header's blanking count, and the wrap of ``PACKETS``, are not
 exercised, because each needs about 65,536 lines, packets or blanking cycles,
-beyond the time budget of the runs. The two mutant survivors above rest on
+beyond the time budget of the runs. The three mutant survivors above rest on
 reading, not on a proof. Gate-level runs wait for a netlist with scan.
 
 Unit benches
