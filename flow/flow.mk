@@ -133,11 +133,12 @@ ECO_INPUTS := flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/c
 # each run.
 ECO_HOLD_MARGIN := 13
 ECO_HOLD_MARGIN_SHIFT := 15
-# The library's hold buffers, which the flow's list bars with every cell
-# below x1, are free for the ECO alone. On trial_10a's routed database they
-# took the ECO from 1,085 to 859 cells, and detailed routing and sign-off's
-# DRC stayed clean (trial_10b, runs/route_10.rst).
-ECO_DELAY_CELLS ?= HB*xp67_ASAP7_75t_*
+# Library cells that the repair may use beyond the flow's list. The hold
+# buffers (HB*xp67) routed clean and passed sign-off's DRC, but at SS an
+# HB4xp67 on 8 of the 11 bits of the video write pointer widened its skew to
+# 174.0 ps against 150 ps, and setup fell from +119.1 to +57.7 ps
+# (trial_10b, route_10), so the released flow frees none.
+ECO_DELAY_CELLS ?=
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 ECO_SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib)
 
