@@ -267,10 +267,21 @@ a gate enable loses the lead, the gate's own delay and its setup, about
 
 Under ``scan_clk`` the three trees are padded at their entries until the
 middles of their registers' arrivals meet, so the macro clocks' lead keeps
-them inside the spread of the registers. The lclk tree sits behind the
-switch's test mux, ICG and OR, and its insertion plus the shortest entry sets
-the insertion under ``scan_clk``: 342.9 ps of the 350 ps limit in route_09,
+them inside the spread of the registers. The tree with the latest middle
+on its shortest entry sets the insertion of all three under ``scan_clk``.
+That was ``lclk`` in route_09 (342.9 ps of its 350 ps limit) and is ``vclk``
+since the register file gates made its functional tree about 18 ps longer
+(route_10: 344.8 ps, with an 89.6 ps entry from the ``scan_clk`` pin). It is
 the tightest clock figure of the block.
+
+The balance reads the trees on the placement estimate, which gives every
+clock wire M5's resistance and capacitance. After routing the middles of the
+trees differed from it by -4.0, -11.3 and -3.7 ps (``vclk``, ``aclk``,
+``lclk``; route_10) and by -7.6, +10.7 and -0.8 ps (trial_10a). The error
+follows a few long entry nets, which the router put on M7 (``vclk``, 69 um)
+or on M4 to M7 with detours (``aclk``, 213 um for 175 um planned). Routing
+the clock nets on the layers that the estimate assumes would remove that
+cause; it has not been tried.
 
 ``aclk`` is ``vclk`` divided by 2 with aligned edges, so the two trees are
 balanced as one group and the skew over every ``aclk`` and ``vclk`` sink is
@@ -299,10 +310,14 @@ Most of what the repair adds serves scan shift paths, where a flop's ``QN``
 drives the next flop's ``SI`` with no logic between. The platform bars every
 cell below x1 drive, and with it the library's hold buffers (``HB1xp67`` to
 ``HB4xp67``), so a repair of BUFx2 cells needs two or three per path. The
-ECO alone may use the hold buffers: on trial_10a's routed database they took
+hold buffers were tried in the ECO. On trial_10a's routed database they took
 its repair from 1,085 to 859 cells, and detailed routing and sign-off's DRC
-stayed clean (trial_10b). The tree stage keeps the platform's list, since
-the hold buffers were not tried before routing.
+stayed clean (trial_10b). In route_10, though, an ``HB4xp67`` on 8 of the 11
+bits of the video write pointer, which the ``shift`` repair at FF asked for
+a few ps, added about 85 ps at SS and widened the pointer's skew to 174.0 ps
+against its 150 ps bound, and setup at SS fell from +119.1 to +57.7 ps. The
+released flow therefore repairs with BUFx2 alone (``ECO_DELAY_CELLS`` in
+``flow/flow.mk`` frees other cells for a trial).
 
 Area and outline
 ----------------
