@@ -201,3 +201,33 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,936
      - ``route_09.rst``
+   * - trial_10a
+     - copy of the working tree after da31d92, tree-stage margin 5 ps, ECO 13 ps
+     - GDS, hold ECO and ``signoff run``: FAIL (``goals``: die 16,754.3 um2)
+     - +119.1 (``full``, SS, sign-off)
+     - 0.0
+     - +8.6 (FF, ``shift``, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,696.7
+     - ``route_10.rst``
+   * - trial_10b
+     - trial_10a's routed database, ECO with ``HB*xp67`` free
+     - ECO and ``signoff run --only drc,routing,slack``: PASS
+     - +90.8 (``full``, SS, sign-off)
+     - 0.0
+     - +9.8 (FF, ``shift``, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - not read
+     - ``route_10.rst``
+   * - route_10
+     - 29cadb4, one ``make signoff`` from a clean clone
+     - GDS, hold ECO, ``signoff run``: PASS; own ``gray-skew-check`` FAIL (video write pointer 174.0 ps)
+     - +57.7 (``full``, SS, sign-off)
+     - 0.0
+     - +11.4 (FF, every mode, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,697.4
+     - ``route_10.rst``
