@@ -28,7 +28,8 @@ Sign-off of this database::
    levels, faults, record
 
 ``lock`` had nothing to judge in the clone, which has no locked copy beside
-it. Every own check passed but one::
+it. ``signoff run signoff/frl_tx.toml --release`` on the same database gave
+SIGNOFF PASS with 28 checks passed (``record`` as well). Every own check passed but one::
 
    FIGURE gray_video_write_max_delay_ps 227.1
    FIGURE gray_video_write_skew_ps 174.0
