@@ -27,9 +27,9 @@ export FLOW_HOME
 .PHONY: measure hold-buffers hold-buffers-bad power-groups power-groups-bad macro-clocks macro-clocks-bad \
 	measure-bad scan-estimate scan-estimate-bad eco-gap eco-gap-bad
 
-measure: power-groups hold-buffers macro-clocks
+measure: power-groups hold-buffers macro-clocks scan-estimate eco-gap
 
-measure-bad: power-groups-bad hold-buffers-bad macro-clocks-bad
+measure-bad: power-groups-bad hold-buffers-bad macro-clocks-bad scan-estimate-bad eco-gap-bad
 
 # Keep a report's own lines in $(1).txt, the tool's output in $(1).log. A run without RESULT PASS fails.
 # $(1) report path without extension, $(2) line keyword, $(3) command
