@@ -3,7 +3,7 @@ Integration notes
 
 ``frl_tx`` is the FRL transmit link layer of one HDMI 2.1 output port, and the
 hub places it twice, once for each output port. The block is 163.296 by
-102.060 um (``route_09``). Video, island packets, ``vclk`` and ``aclk`` enter
+102.060 um (``route_11``). Video, island packets, ``vclk`` and ``aclk`` enter
 on the north edge, the PHY lanes and the link clocks are on the south edge,
 and AXI4-Lite,
 SCDC, the interrupt and the test ports are on the west edge. The east edge
@@ -73,6 +73,8 @@ mode.
 Positions are pin centres in um, from the die's west edge on the north and
 south edges and from its south edge on the west edge, as placed in the
 database of ``route_09`` (the pins have not moved since ``route_06``).
+``route_11`` has the same outline and pin script; its pins were not
+compared one by one.
 
 .. list-table:: North edge, M5, west to east
    :header-rows: 1
@@ -448,9 +450,9 @@ the hub's budget on each rail.
 Figures
 -------
 
-Every figure below comes from ``route_09`` (one ``make signoff`` from a
-clean clone of commit 2c8947e) and its sign-off run. A later run will replace
-the whole table.
+Every figure below comes from ``route_11`` (one ``make signoff`` from a
+clean clone of commit 521394f), its sign-off run and ``make views`` on its
+database. A later run will replace the whole table.
 
 .. list-table::
    :header-rows: 1
@@ -458,36 +460,64 @@ the whole table.
    * - figure
      - value
      - conditions
-   * - static IR drop, VDD
-     - 1.39% (9.76 mV)
-     - bench workload (4K120 at 30 bpp on 4x12), 156.9 mW, TT at 0.70 V
-   * - static IR drop, VSS
-     - 1.08% (7.53 mV)
-     - as VDD
    * - power
-     - 156.9 mW, of which 142.9 mW in the register files
-     - bench workload
-   * - mean ``vclk`` arrival at the block's registers
-     - 232.6 / 179.0 / 150.3 ps
-     - SS / TT / FF, ``full`` and ``fallback``
-   * - mean ``aclk`` arrival at the block's registers
-     - 125.6 / 97.3 / 82.4 ps
-     - SS / TT / FF, ``full`` and ``fallback``
+     - 68.9 mW, of which 51.0 mW is the register files' own figure
+       (3.0 mW for each 128x64 and 1.5 mW for each 64x64 file), 4.8 mW
+       their pins in the typical view, 6.1 mW the clock tree and
+       5.3 mW the registers
+     - bench workload (4K120 at 30 bpp on 4x12), TT at 0.70 V
+   * - static IR drop, worst rail
+     - 0.41% (2.86 mV)
+     - at that power, fed over the M9 pins
+   * - mean ``vclk`` / ``aclk`` arrival at the block's registers, from which
+       the port budgets count
+     - 242.5 / 213.4 ps
+     - SS, ``full`` and ``fallback``
    * - mean ``scan_clk`` arrival at the block's registers
-     - 297.8 / 227.4 / 189.9 ps
-     - SS / TT / FF, ``shift``
-   * - mean ``lclk`` arrival at the block's registers
-     - 277.4 / 212.3 / 177.2 ps
-     - SS / TT / FF, ``full``, from the ``lclk_hi`` pin
+     - 300.4 ps
+     - SS, ``shift``
+   * - worst path from ``aclk`` to ``vclk`` / ``vclk`` to ``aclk``, setup
+     - +520.3 / +161.6 ps
+     - SS, ``full``
+   * - worst path from ``aclk`` to ``vclk`` / ``vclk`` to ``aclk``, hold
+     - +12.0 / +48.2 ps
+     - FF, ``full``
    * - sign-off
-     - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``, 29 checks with
-       ``--release``
+     - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``, 28
+       checks with ``--release``
      - ``shift`` with ``scan_en`` free, capture timed
    * - own checks
-     - every one passes; ``scan_clk`` skew in ``shift`` 61.6 ps over every
-       sink, insertion under ``scan_clk`` at most 342.2 ps (``aclk``,
-       350 ps limit)
+     - every one passes; ``scan_clk`` skew in ``shift`` 70.5 ps over every sink, insertion under ``scan_clk`` at most 345.4 ps (``vclk``, 350 ps limit), ``aclk`` and ``vclk`` 62.6 ps as one group
      - own clock check, SS
+
+An ``aclk`` that reaches its pin later than ``vclk`` by up to the hold
+slack from ``vclk`` to ``aclk`` (FF), or earlier by up to that from ``aclk``
+to ``vclk``, keeps hold; setup allows the setup slacks the same way at SS.
+
+The timing models carry the block's clock latency on each clock pin, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (ps, rising edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - clock pin, min / max
+   * - ``full``
+     - SS / TT / FF
+     - ``vclk`` 216.4 / 265.8, 166.2 / 211.4, 139.3 / 183.0; ``aclk``
+       185.0 / 216.8, 139.2 / 167.7, 112.9 / 140.2; ``lclk_hi`` 218.1 /
+       292.8, 166.1 / 224.6, 135.0 / 187.9
+   * - ``fallback``
+     - SS / TT / FF
+     - ``vclk`` and ``aclk`` as in ``full``; ``lclk_lo`` 217.1 / 292.6,
+       165.3 / 224.4, 136.6 / 187.7
+   * - ``shift``
+     - SS / TT / FF
+     - ``scan_clk`` 228.6 / 307.4, 174.4 / 245.2, 143.0 / 212.7
+
+The top's tree must allow for these latencies, and its hold checks into the
+block read them from the fast model.
 
 Estimates
 ---------
@@ -500,8 +530,9 @@ therefore rest on the typical view and are estimates:
 
 * the slack at SS and FF of every path to or from a register file, which
   includes the FIFO write and read paths,
-* the register files' power, 142.9 of the 156.9 mW, which the typical view
-  gives at 0.70 V,
+* the register files' power, 55.8 of the 68.9 mW (51.0 mW of their own
+  from the specification, 4.8 mW at their pins from the typical view at
+  0.70 V),
 * the static IR drop, which that power dominates.
 
 Views

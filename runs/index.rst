@@ -231,3 +231,13 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,697.4
      - ``route_10.rst``
+   * - route_11
+     - 521394f, one ``make signoff`` from a clean clone
+     - GDS, hold ECO, ``signoff run``: PASS; every own check PASS
+     - +118.0 (``full``, SS, sign-off)
+     - 0.0
+     - +9.1 (FF, ``shift``, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,678.5
+     - ``route_11.rst``
