@@ -304,7 +304,8 @@ on the database that the ECO wrote: 2.2 ps in ``full`` and 4.4 ps in
 ``shift`` over route_09 and trial_10a, so 13 ps and 15 ps. The gap is
 largest in ``shift``, whose worst paths start at input ports whose budgets
 count from the ``scan_clk`` arrival at the registers. ``make eco-gap``
-gives the gap of every run.
+gives the gap of every run. In route_11 it was 5.9 ps in ``shift``, which
+left +9.1 ps there, short of the 10 ps (``signoff/pending``).
 
 Most of what the repair adds serves scan shift paths, where a flop's ``QN``
 drives the next flop's ``SI`` with no logic between. The platform bars every

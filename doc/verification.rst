@@ -130,7 +130,7 @@ Neither the mutation check nor coverage runs while a run fails with no
 mutant on, so both stand as failed in the run above. We ran them on a
 scratch configuration that names the other eleven runs (``signoff run ...
 --only mutants,coverage -j 4``). On the RTL with the register file clock
-gates (``make bench`` at 5a3294c, the signoff run of route_10 alike) the
+gates (``make bench`` at 5a3294c, the sign-off runs of route_10 and route_11 alike) the
 mutation check caught 27 of 30 mutants (90.0%) in the general draw and 20 of
 20 in the control draw, and coverage reached 99.7% of lines (1071 of 1074)
 and 99.0% of branches (577 of 583). The three survivors change no port value
