@@ -75,7 +75,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | hold buffers, flow and ECO | 5,043 | at most 1,000 | 2,061 (missed, `signoff/pending`) |
 | cells after routing | 27,175 | at most 23,500 | 23,217 |
 | setup WNS at SS, every mode | +40.5 ps | not below +40.5 ps | +118.0 ps |
-| hold WNS at FF, every mode | +11.7 ps | at least +10 ps | +12.0 in `full` and `fallback`, +9.1 in `shift` (missed, `signoff/pending`) ps |
+| hold WNS at FF, every mode | +11.7 ps | at least +10 ps | +12.0 ps in `full` and `fallback`, +9.1 ps in `shift` (missed, `signoff/pending`) |
 | skew and insertion, every domain and mode | 7.8 ps worst margin | at least 10 ps margin | 4.6 ps (`vclk` under `scan_clk`; missed, `signoff/pending`) |
 
 Power by group, hold buffers by cause and the register file clock pins
