@@ -341,7 +341,11 @@ table says otherwise. Unlisted bits read 0.
    * - 0x04
      - ``CTRL``
      - RW
-     - [0] ``LINK_EN``, default 0
+     - [0] ``LINK_EN``, default 0; [6:4] ``LOWEST_RATE``, the lowest rate
+       that a step may reach, coded as ``STATUS.RATE`` (default 5, 3x3; 6
+       and 7 read back as written and act as 5). ``LOWEST_RATE`` is present
+       from the ECO netlist of release 1.4 on; the base netlist reads 0 there
+       and ignores the bits
    * - 0x08
      - ``VIDEO``
      - RW
@@ -429,6 +433,35 @@ turn off once the scheduler has stopped. Clearing ``LINK_EN`` or an aclk reset
 during a step returns the controller to IDLE as well. The rate, the select and
 a relock in progress are kept, and the next ``LINK_EN`` resumes at the select
 step, which waits for ``phy_ready`` before it selects the rate's source.
+
+Lowest rate. From the ECO netlist of release 1.4 on, a step is taken only
+while ``RATE`` is below ``LOWEST_RATE``, whatever its cause (a 0xF nibble in
+TRAIN or RUN, or a ``TRAIN_TIMEOUT`` in TRAIN). Otherwise the controller
+enters DOWN and sets ``IRQ_STATUS.LINK_DOWN`` exactly as it does past 3x3,
+``RATE`` stays, and ``IRQ_STATUS.RATE_STEP`` is not set. With the default of
+5 the block behaves as before. The rules for a change of the field are:
+
+- The controller compares ``RATE`` with ``LOWEST_RATE`` in the aclk cycle in
+  which it acts on the status word or the time-out. A ``CTRL`` write takes
+  effect on the aclk edge that completes it, so a write in that same cycle
+  counts from the next decision on.
+- A step that has been decided runs to its end at ``r+1`` and trains there,
+  whatever ``LOWEST_RATE`` is written meanwhile. The next decision uses the
+  new value.
+- A value below the present ``RATE`` does not stop a running link, and
+  clearing and setting ``LINK_EN`` resumes at the present rate. The next
+  step cause enters DOWN, after which ``LINK_EN`` restarts from 4x12. An
+  lclk reset also returns the link to 4x12.
+- ``LOWEST_RATE`` is reset by ``aclk_rst_n`` only. An lclk reset and RESTART
+  keep it, and a write is accepted from the first aclk cycle after the
+  synchronized aclk reset is released, as for every register.
+- A time-out while waiting for ``phy_ready`` enters DOWN whatever
+  ``LOWEST_RATE`` is, as before.
+
+The hub's firmware writes ``LOWEST_RATE`` for the video format it is about
+to send before it sets ``LINK_EN``. Below that rate the video FIFO fills and
+pixels are dropped (``VIDEO_DROP``), so ``LINK_DOWN`` with ``RATE`` equal to
+``LOWEST_RATE`` tells it that the port cannot carry the format.
 
 The time-out counter restarts at every entry to TRAIN, to each wait for
 ``phy_ready`` and to RESTART (counting from the entry, the fixed wait
