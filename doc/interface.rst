@@ -391,7 +391,9 @@ table says otherwise. Unlisted bits read 0.
        ``PACKETS_MALFORMED``, saturating; reset by ``vclk_rst_n``. Malformed
        packets are stored and count in both
 
-``RATE``, the clock select and ``phy_rate`` are reset by ``lclk_rst_n`` only.
+``RATE``, ``STATUS.LINK_DOWN``, the clock select and ``phy_rate`` are reset
+by ``lclk_rst_n`` only, so ``LINK_EN`` after DOWN restarts from 4x12 across an
+aclk reset as well.
 
 Controller states, as read in ``STATUS[11:9]``: 0 IDLE, 1 PARK, 2 RATE, 3
 SELECT, 4 TRAIN, 5 RUN, 6 DOWN, 7 RESTART (the sequence after an lclk reset).
@@ -420,7 +422,9 @@ A rate step from rate ``r`` to ``r+1``:
    PHY never relocks the clock that ``lclk`` runs from. If ``lclk`` already
    runs from it, nothing changes.
 #. ``phy_rate`` is set to ``r+1`` through the aclk to lclk handshake. After the
-   acknowledge the controller waits for ``phy_ready`` low and then high.
+   acknowledge the controller waits for ``phy_ready`` low and then high. A
+   restart from DOWN that finds the link at 4x12 already leaves ``phy_rate``
+   as it is and waits for ``phy_ready`` high only.
 #. The controller selects the source of rate ``r+1``, waits for the switch to
    report it, and trains at rate ``r+1``. FFE levels and patterns return to
    0.
@@ -435,33 +439,52 @@ a relock in progress are kept, and the next ``LINK_EN`` resumes at the select
 step, which waits for ``phy_ready`` before it selects the rate's source.
 
 Lowest rate. From the ECO netlist of release 1.4 on, a step is taken only
-while ``RATE`` is below ``LOWEST_RATE``, whatever its cause (a 0xF nibble in
-TRAIN or RUN, or a ``TRAIN_TIMEOUT`` in TRAIN). Otherwise the controller
-enters DOWN and sets ``IRQ_STATUS.LINK_DOWN`` exactly as it does past 3x3,
-``RATE`` stays, and ``IRQ_STATUS.RATE_STEP`` is not set. With the default of
-5 the block behaves as before. The rules for a change of the field are:
+while ``RATE`` < ``LOWEST_RATE`` (6 and 7 taken as 5), whatever its cause (a
+0xF nibble in TRAIN or RUN, or a ``TRAIN_TIMEOUT`` in TRAIN). Otherwise the
+controller enters DOWN and sets ``IRQ_STATUS.LINK_DOWN`` exactly as it does
+past 3x3, ``RATE`` stays, and ``IRQ_STATUS.RATE_STEP`` is not set. With the
+default of 5 the block behaves as before.
 
-- The controller compares ``RATE`` with ``LOWEST_RATE`` in the aclk cycle in
-  which it acts on the status word or the time-out. A ``CTRL`` write takes
-  effect on the aclk edge that completes it, so a write in that same cycle
-  counts from the next decision on.
-- A step that has been decided runs to its end at ``r+1`` and trains there,
-  whatever ``LOWEST_RATE`` is written meanwhile. The next decision uses the
-  new value.
-- A value below the present ``RATE`` does not stop a running link, and
-  clearing and setting ``LINK_EN`` resumes at the present rate. The next
-  step cause enters DOWN, after which ``LINK_EN`` restarts from 4x12. An
-  lclk reset also returns the link to 4x12.
+Setting ``LINK_EN`` while ``RATE`` > ``LOWEST_RATE`` (the link is slower than
+the lowest rate allowed) restarts from 4x12 through the step sequence, as
+after DOWN. ``STATUS.LINK_DOWN`` then reads 1 until 4x12 is taken in PARK,
+and no interrupt is raised. Otherwise ``LINK_EN`` resumes at the present
+rate as before.
+
+The controller compares ``RATE`` with ``LOWEST_RATE`` only when it decides a
+step and when ``LINK_EN`` starts the link from IDLE. A status word sampled
+with ``scdc_valid`` at one aclk edge is acted on at the next edge, with the
+field's value before that edge, so a ``CTRL`` write that completes at the
+sampling edge counts and one that completes an edge later does not. The
+other rules follow from this:
+
+- A step that has been decided runs on to ``r+1`` and trains there, whatever
+  ``LOWEST_RATE`` is written meanwhile. The exception is PARK: clearing
+  ``LINK_EN`` or an aclk reset before the rate is taken returns to IDLE at
+  ``r``, as before.
+- A value written while the link runs does not stop it. The next step cause
+  enters DOWN if ``RATE`` is not below the new value, and the next
+  ``LINK_EN`` restarts from 4x12 if the link is slower than it.
 - ``LOWEST_RATE`` is reset by ``aclk_rst_n`` only. An lclk reset and RESTART
-  keep it, and a write is accepted from the first aclk cycle after the
+  keep it. A write is accepted from the first aclk cycle after the
   synchronized aclk reset is released, as for every register.
 - A time-out while waiting for ``phy_ready`` enters DOWN whatever
   ``LOWEST_RATE`` is, as before.
 
-The hub's firmware writes ``LOWEST_RATE`` for the video format it is about
-to send before it sets ``LINK_EN``. Below that rate the video FIFO fills and
-pixels are dropped (``VIDEO_DROP``), so ``LINK_DOWN`` with ``RATE`` equal to
-``LOWEST_RATE`` tells it that the port cannot carry the format.
+Every ``CTRL`` write with byte 0 enabled sets ``LOWEST_RATE`` together with
+``LINK_EN``. Firmware written for the base netlist that writes ``CTRL`` = 1
+therefore sets the lowest rate to 4x12 and turns fallback off on the ECO
+netlist. The firmware tells the two netlists apart by ``CTRL[6:4]``, which
+reads 5 after an aclk reset on the ECO netlist and 0 on the base.
+
+The hub's firmware clears ``LINK_EN``, writes ``CTRL`` with ``LINK_EN`` 0 and
+the lowest rate that carries the video format it is about to send, and then
+writes it again with ``LINK_EN`` 1. A rate slower than that fills the video
+FIFO and drops pixels (``VIDEO_DROP``). ``IRQ_STATUS.LINK_DOWN`` with state
+DOWN and ``RATE`` at the lowest rate (6 and 7 as 5) means that training failed
+there or that the PHY did not relock on the step to it. The firmware treats
+the format as out of reach of the port only when one restart from 4x12 ends
+the same way.
 
 The time-out counter restarts at every entry to TRAIN, to each wait for
 ``phy_ready`` and to RESTART (counting from the entry, the fixed wait
