@@ -41,6 +41,9 @@ include flow/scan.mk
 # PROTOCOL MODELS (outside CI)
 -include model/murphi/model.mk
 
+# LATE CHANGE (patched copy, ECO on the routed base)
+include eco/eco.mk
+
 # SIGN-OFF
 # Rebuilds every stage that is stale up to the GDS, runs the whole sign-off in
 # every mode with its figures recorded, and then the own checks on the routed

@@ -60,7 +60,7 @@ export PRE_FINAL_REPORT_TCL = $(FRL_ROOT)/flow/supply_rc.tcl
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
-export POST_GLOBAL_PLACE_TCL = $(FRL_ROOT)/flow/clock_sources.tcl
+export POST_GLOBAL_PLACE_TCL = $(FRL_ROOT)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FRL_ROOT)/flow/report_place.tcl
 
 # ROUTING

@@ -45,7 +45,7 @@ FLOW_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 
 FLOW_HOOKS.2_1_floorplan       := flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl constraints/frl_tx_flow.sdc $(wildcard constraints/*.tcl)
 FLOW_HOOKS.2_2_floorplan_macro := flow/macros.tcl flow/pins.tcl flow/tie_cells.tcl
 FLOW_HOOKS.2_4_floorplan_pdn   := flow/m7_tracks.tcl flow/pdn.tcl flow/pdn_landings.tcl
-FLOW_HOOKS.3_3_place_gp        := flow/clock_sources.tcl
+FLOW_HOOKS.3_3_place_gp        := flow/global_place.tcl flow/clock_sources.tcl flow/spare_cells.tcl
 FLOW_HOOKS.3_5_place_dp        := flow/report_place.tcl flow/supply_rc.tcl
 FLOW_HOOKS.4_1_cts             := flow/cts.tcl flow/clock_sources.tcl flow/scan_stitch.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
 	flow/scan_clock_means.tcl flow/scan_reorder.tcl flow/port_delay.tcl flow/post_cts.tcl flow/slack_summary.tcl constraints/frl_tx_shift.sdc
