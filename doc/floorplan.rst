@@ -275,7 +275,8 @@ Floorplan check
 ``make check-floorplan`` reads the floorplan and placed databases and
 ``flow/config.mk`` and fails unless every rule below holds. ``make
 check-floorplan-bad`` runs it on the same databases damaged in memory by the
-case in ``tests/cases``, and passes only if all eight rules fail.
+case in ``tests/cases``, and passes only if every rule but the inputs fails
+with one FAIL line each, 10 lines in all.
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +306,9 @@ case in ``tests/cases``, and passes only if all eight rules fail.
    * - scan flops
      - every flop but the reset synchronizers' is a scan flop whose SE comes
        from ``scan_en`` through buffers only
+   * - spare cells
+     - every unit has its spare groups, complete, tied and clocked as in
+       Spare cells below, inside its region, with one line for each unit
 
 Results
 -------
@@ -362,8 +366,8 @@ passed its placement (taps), constrained, exceptions and sdc checks.
 
 The floorplan check gave 9 passed and 0 failed on these databases, and 1
 passed and 8 failed on the damaged case. It has since gained a supplies rule
-(every cell and macro on VDD and VSS, both nets gridded), so the damaged case
-must now fail 9 of 10.
+(every cell and macro on VDD and VSS, both nets gridded) and a spare cell
+rule, so the damaged case must now give 10 FAIL lines.
 
 Clock sources
 -------------
@@ -376,6 +380,222 @@ runs after global placement and moves each source group whole to just inside
 the core edge at its pins: the switch to the middle of the south edge, the
 vclk and aclk muxes under their north pins. Detailed placement legalizes
 them. The move left the placed timing within a few picoseconds.
+
+Spare cells
+-----------
+
+The base carries groups of unused cells, so that a late functional change
+can be made in the metal and via layers alone while the base layers stay
+frozen. ``flow/spare_cells.tcl`` adds them right after global placement, in
+the same session as the clock source move, and the detailed placement
+legalizes them with every other cell. Each group holds the mix below and a
+tie cell of its own (``TIELOx1``) whose net, ``spare_<unit>_<k>_tie_lo``,
+holds every input of the group low, flop D pins included. Every gate output
+is open. Gates, tie cells and tie nets are ``dont_touch``, so repair neither
+sizes nor removes them.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a new register, already clocked and on a scan chain
+   * - ``NAND2x1``
+     - 2
+     - gating and decoding
+   * - ``NOR2x1``
+     - 2
+     - gating and decoding
+   * - ``INVx1``
+     - 2
+     - polarity
+   * - ``AOI22x1``
+     - 1
+     - a select or a wider term in one cell
+   * - ``OAI22x1``
+     - 1
+     - the same in the other polarity
+   * - ``AO22x1``
+     - 2
+     - a 2-input multiplexer, with one inverter for the select
+   * - ``XOR2x1``
+     - 1
+     - a compare or parity bit
+   * - ``BUFx2``
+     - 1
+     - a drive for a long new net
+   * - ``HB1xp67``
+     - 1
+     - hold delay on a new short path
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1
+   * - ``TIELOx1``
+     - 1
+     - a constant 0
+
+The flops are LVT (``_L``) and the other cells RVT (``_R``). A group is 17
+cells and its tie cell, 2.158 um2.
+
+Groups and regions
+~~~~~~~~~~~~~~~~~~
+
+Synthesis is flat, so only the registers keep their unit's name. A register
+belongs to the unit whose instance name it starts with, and each
+combinational cell to the unit of the register that it reaches through the
+fewest cells, found by a walk back from every D pin at once. Each unit gets
+``max(1, round(20 n / N))`` groups, where ``n`` is its own cell count and
+``N`` that of all eleven units, and ``u_regs`` and ``u_training`` get two
+more each, because a change of the register map or of the training sequence
+lands there. A unit's cells are sorted west to east and cut into as many
+equal runs as it has groups, and each group is placed as a block two rows
+high at the median x and median y of its run. The block is about 4.0 um
+wide.
+
+.. list-table:: Groups in trial ``t19`` (placed database ``3_place.odb``)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - groups
+     - spare flop clock
+     - region (um)
+   * - ``u_packer``
+     - 3,878
+     - 4
+     - vclk
+     - 13.3 to 137.7, 16.9 to 91.7
+   * - ``u_video_fifo``
+     - 2,056
+     - 2
+     - lclk
+     - 18.2 to 154.0, 13.4 to 84.7
+   * - ``u_island_fifo``
+     - 3,505
+     - 4
+     - lclk
+     - 76.2 to 142.8, 68.7 to 99.9
+   * - ``u_scheduler``
+     - 4,142
+     - 4
+     - lclk
+     - 50.0 to 131.6, 6.6 to 97.9
+   * - ``g_lane[0]``
+     - 835
+     - 1
+     - lclk
+     - 20.1 to 58.8, 2.2 to 19.3
+   * - ``g_lane[1]``
+     - 839
+     - 1
+     - lclk
+     - 47.6 to 88.9, 2.2 to 15.8
+   * - ``g_lane[2]``
+     - 843
+     - 1
+     - lclk
+     - 83.0 to 120.0, 2.2 to 16.3
+   * - ``g_lane[3]``
+     - 842
+     - 1
+     - lclk
+     - 105.9 to 142.4, 2.2 to 19.3
+   * - ``u_link_regs``
+     - 164
+     - 1
+     - lclk
+     - 11.6 to 64.0, 5.0 to 28.8
+   * - ``u_training``
+     - 749
+     - 3
+     - aclk
+     - 2.2 to 28.5, 19.3 to 88.2
+   * - ``u_regs``
+     - 768
+     - 3
+     - aclk
+     - 2.2 to 20.2, 65.5 to 96.3
+   * - total
+     - 18,621
+     - 25
+     -
+     -
+
+The cell counts are those that the flow printed for each unit. The regions
+are those of the floorplan check below, x and then y. The video and island
+FIFOs take lclk because most of their flops are on the read side.
+
+On the same database the 25 groups hold 450 cells and 53.95 um2 by the LEF
+sizes of their masters, 0.35% of the 15,538.3 um2 core and 1.6% of the
+3,383.8 um2 of standard cells (tap cells left out). The spare flops add 50
+clock sinks.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are clocked in the base by the root of their unit's clock,
+the source that most of the unit's flops reach through buffers, inverters and
+clock gates. Their SE is on ``scan_en``, and ``flow/scan_stitch.tcl``
+stitches them into that clock's chains like every other flop. A change that
+needs a register then connects only D and QN. No clock net, clock tree or
+scan chain changes, so the tree stays frozen and the new register is shifted
+and captured by scan from the start. The cost is two clock sinks a group.
+Their D pins are tied low, so
+their outputs are known one clock after any start. The flops are left free of
+``dont_touch``, because a ``dont_touch`` pin on ``scan_en`` or on a clock net
+stops the repair's buffering and the tree builder.
+
+Check
+~~~~~
+
+The spare cells rule of the floorplan check reads the placed database and
+prints one line for each unit, with its group count, its region and its clock
+source, and a last line with the totals. A unit fails when:
+
+- it has no group, or fewer than three for ``u_regs`` and ``u_training``
+- a group lacks its tie cell, or its cells differ from the mix by master
+- a cell is unplaced, off the core or outside its unit's region
+- an input of a gate, or a flop's D, is off the group's tie net, the tie
+  net reaches a cell of another group, or a gate output drives anything
+- a flop's SE does not come from ``scan_en`` through buffers, or its clock
+  does not come from the source that most of the unit's flops have
+
+The region of a unit is the box that holds the middle 90% of its flops (found
+by name) in x and in y, grown by 5 um on every side. The trim keeps the few
+flops that stand far from their unit, such as synchronizer stages at the
+other end of a crossing, from stretching the box. The margin is the width of
+a group (about 4.0 um) and 1 um for the legalizer. On ``t19`` the farthest
+spare cell stood between 2 and 3 um outside its unit's trimmed box, in
+``u_regs`` group 2. The last line fails on any instance or net named
+``spare_`` that belongs to no group.
+
+The damaged case removes every cell and net of ``u_training``'s groups. On
+``t19`` we ran both cases with the trial's floorplan and placed databases
+outside make: the check gave 22 passed and 0 failed, and 12 passed and 10
+failed on the damaged case, the spare cells rule failing only on
+``u_training`` with 0 groups. A separate edit in memory, not kept in
+``tests/cases``, broke each of the other conditions above once in a
+different unit, and each unit it touched failed with the expected reason.
+
+Open points
+~~~~~~~~~~~
+
+- The regions of the units that span both bands (``u_packer``,
+  ``u_video_fifo``, ``u_scheduler``) cover most of the core, so the rule can
+  only catch a group that lands far from its unit there. On ``t19`` groups 1
+  and 2 of ``u_scheduler`` stood 14 um from the nearest scheduler flop. They
+  stand at the median of runs of the scheduler's cells, most of which are
+  combinational, and the check knows a unit only from its flop names, so it
+  cannot tell whether the scheduler's logic is near them. We have not looked.
+- The check does not recompute the number of groups from the cell counts.
+  It only requires the minimum.
+- The damaged case in ``tests/cases`` tests only a missing unit. The other
+  conditions failed only under the separate edit above.
+- The figures above come from a trial, not from a clean run of ``make
+  place``.
 
 Clock trees
 -----------

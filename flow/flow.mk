@@ -242,4 +242,4 @@ check-floorplan: place
 check-floorplan-bad: place
 	FRL_CHECK_EDITS=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) > $(FLOW_REPORTS)/check_floorplan_bad.txt; \
 	  status=$$?; cat $(FLOW_REPORTS)/check_floorplan_bad.txt; \
-	  test $$status -ne 0 && test "$$(grep -c '^FAIL' $(FLOW_REPORTS)/check_floorplan_bad.txt)" -eq 9
+	  test $$status -ne 0 && test "$$(grep -c '^FAIL' $(FLOW_REPORTS)/check_floorplan_bad.txt)" -eq 10

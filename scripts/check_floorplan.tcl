@@ -529,5 +529,255 @@ check scan_flops {
     "$scan scan flops; [join [lrange $problems 0 4] "; "] ([llength $problems] in all)"}]
 }
 
+# SPARE CELLS
+# Every unit has complete groups of spare cells inside its own region. The
+# region is the box that holds the middle 90% of the unit's flops (found by
+# name) in x and in y, grown by spare_margin on every side. The few flops that
+# stand far from their unit, such as synchronizers at the other end of a
+# crossing, would otherwise stretch the box over most of the core.
+set spare_units {u_packer u_video_fifo u_island_fifo u_scheduler g_lane[0] g_lane[1] g_lane[2] g_lane[3]
+  u_link_regs u_training u_regs}
+set spare_minimum {u_regs 3 u_training 3}
+set spare_mix {
+  SDFHx1_ASAP7_75t_L  2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  INVx1_ASAP7_75t_R   2
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R  2
+  XOR2x1_ASAP7_75t_R  1
+  BUFx2_ASAP7_75t_R   1
+  HB1xp67_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_trim 0.05
+set spare_margin 5.0 ;# a group's width in two rows, 4.0 um, and 1 um of legalization
+
+# The source of a flop's clock, through buffers, inverters and clock gates:
+# the cell or port that drives the root net.
+proc clock_root { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      return [join [lmap bterm [$net getBTerms] {$bterm getName}]]
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if { [regexp {^(BUF|INV|HB)} $master] } {
+      set net [[$source findITerm A] getNet]
+    } elseif { [regexp {^ICG} $master] } {
+      set net [[$source findITerm CLK] getNet]
+    } else {
+      return [$source getName]
+    }
+  }
+  return ""
+}
+
+proc quantile { values fraction } {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {int(round($fraction * ([llength $values] - 1)))}]]
+}
+
+proc open_output { iterm } {
+  set net [$iterm getNet]
+  return [expr {$net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
+}
+
+check spare_cells {
+  set tags {}
+  foreach unit $spare_units {
+    dict set tags [string map {[ {} ] {}} $unit] $unit
+  }
+  set name_pattern "^spare_([join [dict keys $tags] |])_(\[0-9\]+)_"
+
+  # Groups by name
+  set groups [dict create]
+  set strays {}
+  set spare_count 0
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match spare_* $name] } {
+      continue
+    }
+    incr spare_count
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if { [regexp $name_pattern $name -> tag index] } {
+      dict lappend groups [list [dict get $tags $tag] $index] $inst
+    } else {
+      lappend strays $name
+    }
+  }
+  foreach net [$block getNets] {
+    if { [string match spare_* [$net getName]] && ![regexp $name_pattern [$net getName]] } {
+      lappend strays [$net getName]
+    }
+  }
+
+  # Flops of each unit
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach unit $spare_units {
+      if { [string first "$unit." $name] == 0 } {
+        dict lappend flops $unit $inst
+        break
+      }
+    }
+  }
+
+  set margin [expr {round($spare_margin * 1000)}]
+  set group_total 0
+  foreach unit $spare_units {
+    set tag [string map {[ {} ] {}} $unit]
+    set problems {}
+    set minimum [expr {[dict exists $spare_minimum $unit] ? [dict get $spare_minimum $unit] : 1}]
+    if { ![dict exists $flops $unit] } {
+      result "spare_cells $tag" 0 "no flops named $unit.*, so no region"
+      continue
+    }
+
+    set xs {}
+    set ys {}
+    set roots [dict create]
+    foreach inst [dict get $flops $unit] {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      dict incr roots [clock_root $inst]
+    }
+    set region [list [expr {max([$core xMin], [quantile $xs $spare_trim] - $margin)}] \
+      [expr {max([$core yMin], [quantile $ys $spare_trim] - $margin)}] \
+      [expr {min([$core xMax], [quantile $xs [expr {1 - $spare_trim}]] + $margin)}] \
+      [expr {min([$core yMax], [quantile $ys [expr {1 - $spare_trim}]] + $margin)}]]
+    set unit_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+
+    set group_names {}
+    foreach key [dict keys $groups] {
+      if { [lindex $key 0] == $unit } {
+        lappend group_names [lindex $key 1]
+      }
+    }
+    set group_names [lsort -integer $group_names]
+    foreach index $group_names {
+      set prefix "spare_${tag}_$index"
+      set cells [dict get $groups [list $unit $index]]
+
+      # Tie cell and net
+      set tie_net [$block findNet "${prefix}_tie_lo"]
+      set tie [$block findInst "${prefix}_tie"]
+      set tied 0
+      if { $tie_net != "NULL" && $tie != "NULL" && [[$tie getMaster] getName] == $spare_tie } {
+        foreach iterm [$tie getITerms] {
+          if { [$iterm isOutputSignal] && [$iterm getNet] == $tie_net } {
+            set tied 1
+          }
+        }
+      }
+      if { !$tied } {
+        lappend problems "$prefix has no $spare_tie driving ${prefix}_tie_lo"
+      }
+      foreach iterm [expr {$tie_net == "NULL" ? {} : [$tie_net getITerms]}] {
+        if { [lsearch -exact $cells [$iterm getInst]] < 0 } {
+          lappend problems "${prefix}_tie_lo reaches [[$iterm getInst] getName]"
+        }
+      }
+
+      # Mix
+      set counts [dict create]
+      foreach inst $cells {
+        if { $inst != $tie } {
+          dict incr counts [[$inst getMaster] getName]
+        }
+      }
+      foreach {master count} $spare_mix {
+        set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+        if { $found != $count } {
+          lappend problems "$prefix has $found $master, not $count"
+        }
+        dict unset counts $master
+      }
+      dict for {master count} $counts {
+        lappend problems "$prefix has $count $master beyond the mix"
+      }
+
+      # Placement and pins
+      foreach inst $cells {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if { ![$inst isPlaced] || ![box_covers $core [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+          lappend problems "$name is [$inst getPlacementStatus] or off the core"
+        } elseif { [$box xMin] < [lindex $region 0] || [$box yMin] < [lindex $region 1] \
+            || [$box xMax] > [lindex $region 2] || [$box yMax] > [lindex $region 3] } {
+          lappend problems [format "%s at %.2f %.2f um is outside the region" $name [microns [$box xMin]] [microns [$box yMin]]]
+        }
+        if { $inst == $tie } {
+          continue
+        }
+        set flop [string match SDF* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set net [$iterm getNet]
+          if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+            continue
+          }
+          if { $flop } {
+            switch $pin {
+              CLK {
+                if { $net == "NULL" || [clock_root $inst] != $unit_root } {
+                  lappend problems "$name/CLK does not come from $unit_root"
+                }
+              }
+              SE {
+                if { $net == "NULL" || ![buffered_from $net scan_en] } {
+                  lappend problems "$name/SE is off scan_en"
+                }
+              }
+              D {
+                if { $net != $tie_net } {
+                  lappend problems "$name/D is not on its tie net"
+                }
+              }
+            }
+          } elseif { [$iterm isInputSignal] && $net != $tie_net } {
+            lappend problems "$name/$pin is not on its tie net"
+          } elseif { [$iterm isOutputSignal] && ![open_output $iterm] } {
+            lappend problems "$name/$pin is not open"
+          }
+        }
+      }
+    }
+
+    set group_count [llength $group_names]
+    incr group_total $group_count
+    if { $group_count < $minimum } {
+      set problems [linsert $problems 0 "$group_count groups (at least $minimum)"]
+    }
+    set detail [format "%d groups (at least %d), region %.1f %.1f to %.1f %.1f um, clock from %s" $group_count $minimum \
+      {*}[lmap value $region {microns $value}] $unit_root]
+    result "spare_cells $tag" [expr {$problems == {}}] [expr {$problems == {} ? $detail : \
+      "[join [lrange $problems 0 4] "; "] ([llength $problems] in all)"}]
+  }
+
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  result spare_cells [expr {$strays == {} && $group_total > 0}] [expr {$strays == {} ? \
+    [format "%d groups, %d cells, %.2f um2, %.2f%% of the core" $group_total $spare_count $spare_area \
+      [expr {100.0 * $spare_area / $core_area}]] : "names outside every group: [join [lrange $strays 0 4] ", "]"}]
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

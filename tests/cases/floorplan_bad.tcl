@@ -38,17 +38,17 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# one scan flop off scan_en
+# one scan flop off scan_en, not a spare one
 foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
+  if { [string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     [$inst findITerm SE] disconnect
     break
   }
 }
 
-# one cell off its supply
+# one cell off its supply, not a spare one
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]] } {
     foreach iterm [$inst getITerms] {
       if { [[$iterm getMTerm] getSigType] == "POWER" } {
         $iterm disconnect
@@ -57,4 +57,22 @@ foreach inst [$block getInsts] {
     }
     break
   }
+}
+
+# training controller without spare cells
+set spare_nets {}
+foreach net [$block getNets] {
+  if { [string match spare_u_training_* [$net getName]] } {
+    $net setDoNotTouch 0
+    lappend spare_nets $net
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match spare_u_training_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net $spare_nets {
+  odb::dbNet_destroy $net
 }
