@@ -43,6 +43,8 @@ include flow/scan.mk
 
 # LATE CHANGE (patched copy, ECO on the routed base)
 include eco/eco.mk
+include eco/model.mk
+include eco/bench.mk
 
 # SIGN-OFF
 # Rebuilds every stage that is stale up to the GDS, runs the whole sign-off in

@@ -8,7 +8,10 @@ severity, the fix now in the plan, and the test or run that covers it. R1 to
 R14 came from the first reading of the plan, R15 to R18 and R25 from a
 second, R19 from the first floorplan, R20 to R23 from the Murphi models and R24 from the
 testbench, and R26 to R31 from a reading of the change that gates the
-macro clocks, made with the requirements and the plan alone. The last column names the tests and runs that exist; where one does not
+macro clocks, made with the requirements and the plan alone. R32 to R41
+come from a reading of the ``LOWEST_RATE`` change and its specification
+that traced each case through the patched RTL on a unit bench of the
+training controller and the register block. The last column names the tests and runs that exist; where one does not
 exist yet the column says so. Bench runs are named by their ``+test``
 argument.
 
@@ -310,6 +313,100 @@ argument.
      - Plan text corrected.
      - sign-off ``slack`` setup at SS (the gate enables are timed as clock
        gating checks)
+   * - R32
+     - high
+     - ``LOWEST_RATE`` shares byte 0 of ``CTRL`` with ``LINK_EN`` and 0 means
+       4x12, so firmware of the base netlist that writes ``CTRL`` = 1 sets
+       the lowest rate to 4x12 and turns fallback off. The default of 5 lasts
+       only until the first ``CTRL`` write.
+     - The field and its default are as requested. The specification and the
+       integration note say that every ``CTRL`` write with byte 0 enabled
+       sets both fields and that firmware writes ``LOWEST_RATE`` with
+       ``LINK_EN``. The bench copy writes ``CTRL`` with the default floor
+       (0x51 and 0x50) where the frozen bench writes 1 and 0.
+     - bench ``axi_lowest_rate`` (``CTRL`` = 0x01 written, floor 4x12, DOWN
+       on the first 0xF); ``make eco-bench-locked`` shows the frozen bench's
+       7 runs that this breaks (listed misses)
+   * - R33
+     - high
+     - A format change that raises the lowest rate above the present one left
+       the link below it: running at 3x6, clearing ``LINK_EN``, writing 2 and
+       setting ``LINK_EN`` resumed at 3x6, and training passed there.
+     - ``LINK_EN`` with ``RATE`` > ``LOWEST_RATE`` restarts from 4x12
+       through PARK, as after DOWN, with ``STATUS.LINK_DOWN`` set until the
+       rate is taken and no interrupt (RTL patch, specification, model).
+     - bench ``axi_lowest_rate``; ``make eco-model-selftest``; ``make
+       eco-model-murphi`` (cover "LINK_EN restarts a link slower than
+       LOWEST_RATE")
+   * - R34
+     - medium
+     - A write that sets the floor at ``r`` during a step from ``r`` still
+       takes the step to ``r+1``, and ``STATUS.RATE`` reads ``r`` in PARK,
+       so a check right after the write passes.
+     - The specification says that a decided step runs on and that the next
+       ``LINK_EN`` restarts a link that is slower than the floor; the
+       firmware sequence writes the floor with ``LINK_EN`` clear.
+     - bench ``axi_lowest_rate`` (write during a step with the PHY held in
+       relock)
+   * - R35
+     - medium
+     - The first text said that a decided step always runs to ``r+1``.
+       Clearing ``LINK_EN`` or an aclk reset in PARK returns to IDLE at
+       ``r``. The rate change model keeps a step through an aclk reset in
+       every phase.
+     - Specification corrected (PARK exception). The model is unchanged
+       here and stays coarser than the RTL.
+     - bench ``axi_lowest_rate`` (``LINK_EN`` cleared in PARK); the model's
+       side is not covered
+   * - R36
+     - medium
+     - ``LINK_DOWN`` with ``RATE`` at the floor also follows a ``phy_ready``
+       time-out on the step into the floor, so it does not prove that the
+       port cannot carry the format.
+     - The specification's firmware sequence treats the format as out of
+       reach only when one restart from 4x12 ends the same way.
+     - bench ``axi_lowest_rate`` (``phy_ready`` time-out enters DOWN)
+   * - R37
+     - low
+     - ``STATUS.LINK_DOWN`` is reset by ``lclk_rst_n`` only, so after an aclk
+       reset in DOWN it still reads 1 and ``LINK_EN`` restarts from 4x12.
+       The specification did not say so.
+     - Specification states it (behaviour of the base, unchanged).
+     - bench ``reset_a`` in the copy (aclk reset in DOWN)
+   * - R38
+     - low
+     - A restart from DOWN at 4x12 sends no new ``phy_rate`` and waits only
+       for ``phy_ready`` high, which step 3 of the sequence did not say. With
+       ``LOWEST_RATE`` 0 this is the normal recovery.
+     - Specification states it (behaviour of the base, unchanged).
+     - bench ``axi_lowest_rate`` (``LOWEST_RATE`` 0); ``make
+       eco-model-murphi`` (cover "restart to the rate already in phy_rate")
+   * - R39
+     - low
+     - The specification gave no latency from a sampled ``scdc_valid`` to the
+       decision, so a bench written from it could not place a write in the
+       decision cycle.
+     - Specification: a status word sampled at one edge is acted on at the
+       next, with the field's value before it.
+     - bench ``axi_lowest_rate`` (the write's edge swept from one before to
+       three after the sampling edge)
+   * - R40
+     - low
+     - The rate change model still compared with 3x3 and let a
+       ``phy_ready`` time-out step on past any floor.
+     - The patched model takes ``LOWEST_RATE`` as a free value at every step
+       decision and at ``LINK_EN``, and its further step after a time-out
+       counts as a step cause. The frozen model's further step, where the
+       RTL enters DOWN, is kept and listed.
+     - ``make eco-model-murphi`` (invariants on the floor and on the rate
+       kept in DOWN)
+   * - R41
+     - low
+     - "below" stood for both the rate code and the speed, and nothing told
+       the firmware which netlist it runs on.
+     - Specification uses ``RATE`` < ``LOWEST_RATE`` and "slower", and
+       names ``CTRL[6:4]`` after reset (5 on the ECO netlist, 0 on the base).
+     - text only
 
 The same reading worked through cases that do not break the change: gated
 and ungated behaviour (the latch holds while the clock is high, so the edge
@@ -324,3 +421,11 @@ setup from ``aclk`` to ``vclk``. It gave one rule for the RTL, that no gate
 enable may depend combinationally on a reset synchronizer output. By our
 reading of the enables' logic (the write enable registers, the scheduler's
 slot decision and the island FIFO's read sequence) none does.
+
+The reading of the ``LOWEST_RATE`` change found these cases sound: the
+compare and the mapping of 6 and 7 to 5, a 0xF or a time-out at the floor
+from TRAIN or RUN (DOWN, ``RATE`` kept, no ``RATE_STEP``, lanes off once the
+scheduler stops), relock time-outs entering DOWN whatever the floor, writes
+during RESTART, and the first write after an aclk reset. It did not run the
+whole block, a netlist or the timing of the new paths; those are covered by
+the bench copy, sign-off of the ECO database and its run record.
