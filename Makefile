@@ -49,7 +49,9 @@ include eco/bench.mk
 # SIGN-OFF
 # Rebuilds every stage that is stale up to the GDS, runs the whole sign-off in
 # every mode with its figures recorded, and then the own checks on the routed
-# database with the parasitics that the sign-off run extracted. Every own check
+# database with the parasitics that the sign-off run extracted. The late
+# change follows on the same base: its ECO, its sign-off and its own checks
+# (eco/eco.mk). Every own check
 # runs even when an earlier one fails; the target fails if any of them does.
 SIGNOFF_OUT  := $(BUILD)/signoff/frl_tx
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -61,6 +63,7 @@ SIGNOFF_OWN_SETTINGS := X_NETLIST=$(abspath $(FLOW_RESULTS))/6_final.v SLVT_DESI
 signoff: final
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory own-signoff
+	$(MAKE) --no-print-directory eco-signoff
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record -j $(FLOW_CORES) --out $(SIGNOFF_OUT)

@@ -1,5 +1,5 @@
 SCAN_ODB  ?= $(FINAL_ODB)
-SCAN_WORK := $(CURDIR)/$(BUILD)/scan
+SCAN_WORK ?= $(CURDIR)/$(BUILD)/scan
 SCAN_CUT_CHAIN := 3
 
 .PHONY: scan-check scan-check-bad

@@ -2,7 +2,7 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_RESULTS ?= $(CURDIR)/$(BUILD)/flow/results/asap7/frl_tx/base
 
-MEASURE_WORK := $(BUILD)/own
+MEASURE_WORK ?= $(BUILD)/own
 MEASURE_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 # Inputs, each overridable on the command line

@@ -4,7 +4,7 @@ FLOW_RESULTS ?= $(CURDIR)/$(BUILD)/flow/results/asap7/frl_tx/base
 SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
-OWN_WORK := $(BUILD)/own
+OWN_WORK ?= $(BUILD)/own
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 # Inputs, each overridable on the command line
