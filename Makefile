@@ -83,7 +83,7 @@ early: place
 # Own checks that run before the tree, each with its bad case.
 own-ci: switch-check switch-check-bad x-check x-check-bad slvt-check slvt-check-bad gray-skew-check gray-skew-check-bad
 
-ci: model-selftest check-cases bench place early check-floorplan check-floorplan-bad own-ci
+ci: model-selftest check-cases bench place early check-floorplan check-floorplan-bad own-ci eco-bench eco-model-selftest
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
