@@ -14,7 +14,36 @@ flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ## Status
 
-**Release 1.3** is the commit that carries this README. Its flow,
+**Release 1.4 is not made yet.** The main branch carries the work towards
+it: spare cells in the base and a late change, `CTRL.LOWEST_RATE`, made as a
+metal-only ECO on them (`eco/`, `make eco-*`). The latest release is 1.3,
+commit 523f859; it stays buildable from that commit, and the figures in this
+section and in the targets table below are still release 1.3's.
+
+State of the work (runs `route_13` and `eco_01`, records in `runs/`):
+
+- Base with 25 spare groups (450 cells, 53.95 um2, 0.35% of the core),
+  `route_13`, one `make signoff` from a clean clone of commit a4e7ab5 with an
+  empty `build/` and 8 threads (100 min): **SIGNOFF PASS** (27 checks) in
+  `full`, `fallback` and `shift`, every own check passes. Power 68.9 mW, 720
+  hold buffers, 22,339 cells after routing, setup +112.5 ps at SS, hold
+  +10.9 ps at FF in every mode. One target of release 1.3 is missed by
+  0.4 ps: the `scan_clk` skew over every sink is 70.4 ps, 9.6 ps inside its
+  80 ps limit against the 10 ps margin asked for.
+- ECO of the change on `route_13` (`eco_01`, commit 7df600d): 51 gates and
+  3 flops on spare cells, 113 nets rerouted, no cell added, removed or
+  moved, 0 routing violations. `signoff run signoff/frl_tx_lowest_rate.toml`
+  gives **SIGNOFF FAIL**: `frozen`, `rtl`, `bench`, `gatesim`, `mutants`
+  and timing pass, `electrical` fails (8 spare gate inputs over the 320 ps
+  slew limit at SS, worst 355.7 ps, on long ECO nets to distant spares, and
+  3 `s_axi_araddr` inputs that reach a spare gate without the port's
+  buffer), and `equiv` ends with 31 island FIFO registers undecided against
+  the separately synthesized patched netlist.
+- The frozen bench fails 7 of its 12 runs on the patched RTL, because the
+  requested field lies in byte 0 of `CTRL` beside `LINK_EN` (Design review,
+  R32); the bench copy passes all 12 of its runs.
+
+**Release 1.3** is commit 523f859. Its flow,
 constraints and scripts are those of commit 2be68d7, which made run
 `route_12`: `signoff run` gives **SIGNOFF PASS** (27 checks) in `full`,
 `fallback` and `shift`, and with `--release` **SIGNOFF PASS** (28 checks).
@@ -91,6 +120,29 @@ off two trunk stages so that `vclk` no longer sets the insertion under
 its own extracted result (`doc/plan.rst`, `doc/floorplan.rst`).
 
 ## Closed and open
+
+Open for release 1.4 (late change on spare cells):
+
+- ECO `electrical`: the map takes the nearest free spare of each kind, and
+  with two NAND2 and two NOR2 a group the groups beside `u_regs` and
+  `u_training` ran out, so 22 gates went to groups up to 75 um away. The fix
+  is a spare drive on long nets, or more 2-input gates per group beside the
+  register block and the controller. The input bindings of
+  `eco/lowest_rate/change.v` must take the net behind each port's buffer.
+- ECO `equiv`: 31 registers of `u_island_fifo.pkt_data` stay undecided; an
+  own ABC run with 2,000,000 conflicts did not decide them in 15 minutes
+  either. Sign-off's `rtl` check rests the same points on random runs, in
+  the base as well. Not yet answered.
+- The frozen bench on the patched RTL (`make eco-bench-locked`): 7 of 12
+  runs fail, by the register change itself (R32). A listed miss.
+- Base: `scan_clk` skew over every sink 70.4 ps, 0.4 ps short of the 10 ps
+  margin (the trees carry 50 more sinks, the spare flops).
+- Not yet run on the ECO database: the own checks (`make eco-own`), the
+  views (`make eco-views`, with the abstract compared with the base's), the
+  ECO's own timing and its gap to sign-off, and the layout picture of the
+  region. Integration notes not yet updated for the change.
+- Records of `route_13` and `eco_01` are short (see `runs/`).
+
 
 Closed:
 
