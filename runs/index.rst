@@ -261,3 +261,23 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,584.7
      - ``route_12.rst``
+   * - route_13
+     - a4e7ab5, one ``make signoff`` from a clean clone (base with spare cells)
+     - GDS, hold ECO, ``signoff run``: PASS; every own check PASS; ``scan_clk`` skew margin 9.6 ps against 10
+     - +112.5 (``full``, SS, sign-off)
+     - 0.0
+     - +10.9 (FF, every mode, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,645.8
+     - ``route_13.rst``
+   * - eco_01
+     - 7df600d, metal-only ECO of ``LOWEST_RATE`` on ``route_13``
+     - ECO routed and GDS, ``signoff run signoff/frl_tx_lowest_rate.toml``: FAIL (``electrical``, ``equiv``)
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0 (routing)
+     - 3,645.8, no cell added
+     - ``eco_01.rst``
