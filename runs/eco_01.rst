@@ -32,5 +32,8 @@ rather than to the nets behind the ports' buffers. The undecided registers
 are the same 31 that sign-off's ``rtl`` check leaves to random runs in the
 base as well.
 
-Not run on this database: the own checks, the views, the ECO's own timing
-reading and the layout picture.
+``make eco-own``: the switch, four-state, SLVT, Gray skew and clock checks
+in every mode, the scan shift through all 8 chains and the worst paths pass.
+``eco-timing`` stopped on an error in ``eco/change_timing.tcl`` (line 39
+asks a path end for ``start_pin``), so the ECO's own timing reading and its
+gap to sign-off are missing. Not run: the views and the layout picture.

@@ -137,10 +137,15 @@ Open for release 1.4 (late change on spare cells):
   runs fail, by the register change itself (R32). A listed miss.
 - Base: `scan_clk` skew over every sink 70.4 ps, 0.4 ps short of the 10 ps
   margin (the trees carry 50 more sinks, the spare flops).
-- Not yet run on the ECO database: the own checks (`make eco-own`), the
-  views (`make eco-views`, with the abstract compared with the base's), the
-  ECO's own timing and its gap to sign-off, and the layout picture of the
-  region. Integration notes not yet updated for the change.
+- `make eco-own` on the ECO database: the switch, four-state, SLVT, Gray
+  skew and clock checks in every mode, the scan shift through all 8 chains
+  (the three new registers are spare flops already on them) and the worst
+  paths pass; `eco-timing` stops on an error of its own script
+  (`eco/change_timing.tcl` asks a path end for a method it lacks), so the
+  ECO's own timing reading and its gap to sign-off were not made. Not yet
+  run: the views of the ECO database (`make eco-views`, which compares the
+  abstract with the base's) and the layout picture of the region.
+  Integration notes not yet updated for the change.
 - Records of `route_13` and `eco_01` are short (see `runs/`).
 
 
