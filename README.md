@@ -224,7 +224,7 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, bench, coverage and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case |
+| `make ci` | the test command: model self-test and case check, bench, coverage and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case, and for the late change the patched copy's bench (`make eco-bench`) and model self-test |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make report-modes` | setup WNS per clock in each mode on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow stages, each saving its database under `build/flow`; `eco` repairs hold on the routed database and routes the new cells; `final` gives `6_final.odb` and `6_final.gds` |
