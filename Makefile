@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/frl_tx.toml
 
-.PHONY: all ci own-ci bench early cases model-selftest check-cases report-modes clean signoff signoff-run own-signoff
+.PHONY: all ci own-ci bench reset-reach reset-reach-bad early cases model-selftest check-cases report-modes clean signoff signoff-run own-signoff
 
 all: place
 
@@ -20,8 +20,25 @@ check-cases:
 	for file in $(BUILD)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
 # FUNCTION
-bench:
+bench: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench
+
+# RELEASE 1.4 SOURCE (patched copy that the flow, sign-off and bench read)
+include eco/source.mk
+
+# RESET REACH
+# An asynchronously asserted reset must reach, through gates, only the state
+# that it resets: no output port and no flop that it leaves alone. The bad
+# case has one of each.
+reset-reach: eco-src
+	python3 scripts/reset_reach.py $(ECO_DESIGN) --hold test_mode=0
+
+reset-reach-bad:
+	mkdir -p $(BUILD)
+	! python3 scripts/reset_reach.py tests/cases/reset_reach_bad.json > $(BUILD)/reset_reach_bad.txt
+	cat $(BUILD)/reset_reach_bad.txt
+	grep -q 'local_rst_n -> output ready' $(BUILD)/reset_reach_bad.txt
+	grep -q 'local_rst_n -> mid_packet' $(BUILD)/reset_reach_bad.txt
 
 # FLOW
 include flow/flow.mk
@@ -41,18 +58,16 @@ include flow/scan.mk
 # PROTOCOL MODELS (outside CI)
 -include model/murphi/model.mk
 
-# LATE CHANGE (patched copy, ECO on the routed base)
-include eco/eco.mk
+# RELEASE 1.4 MODEL AND BENCH COPY (patched copies)
 include eco/model.mk
 include eco/bench.mk
 
 # SIGN-OFF
 # Rebuilds every stage that is stale up to the GDS, runs the whole sign-off in
 # every mode with its figures recorded, and then the own checks on the routed
-# database with the parasitics that the sign-off run extracted. The late
-# change follows on the same base: its ECO, its sign-off and its own checks
-# (eco/eco.mk). Every own check
-# runs even when an earlier one fails; the target fails if any of them does.
+# database with the parasitics that the sign-off run extracted. Every own
+# check runs even when an earlier one fails; the target fails if any of them
+# does.
 SIGNOFF_OUT  := $(BUILD)/signoff/frl_tx
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_OWN  := switch-check x-check slvt-check gray-skew-check clock-check scan-check utilization-check
@@ -63,7 +78,6 @@ SIGNOFF_OWN_SETTINGS := X_NETLIST=$(abspath $(FLOW_RESULTS))/6_final.v SLVT_DESI
 signoff: final
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory own-signoff
-	$(MAKE) --no-print-directory eco-signoff
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record -j $(FLOW_CORES) --out $(SIGNOFF_OUT)
@@ -83,7 +97,7 @@ early: place
 # Own checks that run before the tree, each with its bad case.
 own-ci: switch-check switch-check-bad x-check x-check-bad slvt-check slvt-check-bad gray-skew-check gray-skew-check-bad
 
-ci: model-selftest check-cases bench place early check-floorplan check-floorplan-bad own-ci eco-bench eco-model-selftest
+ci: model-selftest check-cases bench reset-reach reset-reach-bad place early check-floorplan check-floorplan-bad own-ci eco-bench eco-bench-pack eco-model-selftest
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

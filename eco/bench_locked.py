@@ -1,7 +1,9 @@
-"""Build the locked bench (tb/, plusargs of design.json) on the patched copy's RTL
-with Verilator, as sign-off builds a bench (--binary --timing, from the project's
-root), run every plusargs entry with +period_ns of the first clock appended last,
-and fail unless each run ends with BENCH PASS."""
+"""Build a bench (by default the locked one: tb/, plusargs of design.json) on the
+patched copy's RTL with Verilator, as sign-off builds a bench (--binary --timing,
+from the project's root), run every plusargs entry with +period_ns of the first
+clock appended last, and fail unless each run ends with BENCH PASS. --top,
+--files, --define and --plusargs build and run another top of the bench copy
+instead (the PACK_WIDTH bench, which sign-off's bench check does not run)."""
 import argparse
 import json
 import os
@@ -16,11 +18,22 @@ parser.add_argument("--rtl-design", required=True, help="design.json whose RTL i
 parser.add_argument("--cells", required=True, help="models of the kit cells in the RTL")
 parser.add_argument("--out", required=True)
 parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--top", help="bench top, in place of the design's")
+parser.add_argument("--files", nargs="+", help="bench files, in place of the design's")
+parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the bench build")
+parser.add_argument("--plusargs", action="append", help="a run's plusargs, in place of the design's runs")
+parser.add_argument("--label", default="eco-bench-locked")
 args = parser.parse_args()
 
 bench_design = json.load(open(args.bench_design))
 rtl_design = json.load(open(args.rtl_design))
-bench = bench_design["bench"]
+bench = dict(bench_design["bench"])
+if args.top:
+    bench["top"] = args.top
+if args.files:
+    bench["files"] = args.files
+if args.plusargs:
+    bench["plusargs"] = args.plusargs
 os.makedirs(args.out, exist_ok=True)
 rtl_dirs = sorted({os.path.dirname(name) for name in rtl_design["files"]})
 macros = [f"models/{name}.v" for name in rtl_design.get("macros", [])]
@@ -29,12 +42,13 @@ command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timesc
            "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
            "-j", str(args.jobs), "--Mdir", f"{args.out}/obj", "--top-module", bench["top"], "-o", "bench"]
 command += [f"-I{name}" for name in bench.get("inc", []) + rtl_dirs]
+command += [f"-D{name}" for name in args.define]
 command += macros + [args.cells] + rtl_design["files"] + bench["files"]
 with open(f"{args.out}/build.log", "w") as log:
     log.write(" ".join(shlex.quote(part) for part in command) + "\n")
     log.flush()
     if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-        print(f"eco-bench-locked: build failed, see {args.out}/build.log")
+        print(f"{args.label}: build failed, see {args.out}/build.log")
         sys.exit(1)
 
 period = rtl_design["clocks"][0]["period_ns"]
@@ -71,6 +85,6 @@ for name, passed, last, errors in results:
         failed += 1
         for line in errors:
             print(f"        {line}")
-print(f"eco-bench-locked: {len(results) - failed} of {len(results)} runs of the locked bench pass on the patched RTL"
+print(f"{args.label}: {len(results) - failed} of {len(results)} runs of {bench['top']} pass on the patched RTL"
       f" (logs in {args.out})")
 sys.exit(1 if failed else 0)

@@ -1,10 +1,10 @@
 # LATE CHANGE: MODEL CHECKS ON THE PATCHED COPY
-# Both targets build the copy under $(ECO_SRC) first (eco/eco.mk) and read the
+# Both targets build the copy under $(ECO_SRC) first (eco/source.mk) and read the
 # model only from there; the frozen model/ is not touched. The rate change
 # model takes LOWEST_RATE as a free value 0..7 at every step decision.
-# Include after eco/eco.mk, which defines the copy and its prerequisites.
+# Include after eco/source.mk, which defines the copy and its prerequisites.
 ifndef ECO_DESIGN
-$(error eco/model.mk: include eco/eco.mk first)
+$(error eco/model.mk: include eco/source.mk first)
 endif
 
 ECO_MODEL_BUILD   := $(BUILD)/eco/model

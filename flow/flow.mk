@@ -27,8 +27,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_ROUTE := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl \
 	SKIP_REPORT_METRICS=1
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow lays out release 1.4's source, the patched copy (eco/source.mk).
+# ORFS is expanded only in recipes, after eco-src has made the copy.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	VERILOG_FILES='$(ECO_RTL)' \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -58,8 +61,8 @@ FLOW_HOOKS.5_1_grt             := flow/pre_global_route.tcl flow/global_route.tc
 # get back the date they had then.
 FLOW_MANIFEST := $(FLOW_WORK)/inputs.json
 
-flow-inputs:
-	python3 scripts/flow_inputs.py restore --manifest $(FLOW_MANIFEST)
+flow-inputs: eco-src
+	python3 scripts/flow_inputs.py restore --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 flow-stale: flow-inputs
 	@$(foreach stage,$(FLOW_STAGES), \
@@ -84,27 +87,27 @@ flow-clean-synth:
 # STAGES
 synth: flow-inputs $(FLOW_SDC)
 	$(ORFS) synth
-	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 floorplan: flow-stale $(FLOW_SDC)
 	$(ORFS) floorplan
-	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 place: flow-stale $(FLOW_SDC)
 	$(ORFS) place
-	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 cts: flow-stale $(FLOW_SDC)
 	$(ORFS) cts
-	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 groute: flow-stale $(FLOW_SDC)
 	$(ORFS) grt
-	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 route: flow-stale $(FLOW_SDC)
 	$(ORFS) route
-	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 # HOLD ECO
 # Hold is repaired on the routed database one mode and one corner a session
@@ -164,7 +167,7 @@ ECO_SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ
 
 eco: route
 	$(MAKE) --no-print-directory -f $(CURDIR)/Makefile $(ECO_ODB)
-	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 # The ICG's GCLK arc loses its condition in the ECO's copy of the SEQ views,
 # because OpenSTA passes no rising edge through a clock gate whose ENA or SE
@@ -217,7 +220,7 @@ $(ECO_ODB): $(ECO_IN) $(ECO_INPUTS)
 # Fill, final report and GDS
 final: eco flow-stale $(FLOW_SDC)
 	$(ORFS) finish
-	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST)
+	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 place-image: place
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FRL_ODB=$(PLACED_ODB) \

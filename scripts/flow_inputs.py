@@ -15,9 +15,9 @@ import sys
 INPUTS = ["design.json", "rtl", "constraints", "flow"]
 
 
-def input_files(root):
+def input_files(root, also):
     files = []
-    for name in INPUTS:
+    for name in INPUTS + also:
         path = root / name
         if path.is_dir():
             files.extend(sorted(p for p in path.rglob("*") if p.is_file()))
@@ -46,11 +46,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["record", "restore"])
     parser.add_argument("--manifest", required=True)
+    parser.add_argument("--also", action="append", default=[], help="further input folder, from the root")
     arguments = parser.parse_args()
 
     root = pathlib.Path.cwd()
     manifest = pathlib.Path(arguments.manifest)
-    files = input_files(root)
+    files = input_files(root, arguments.also)
 
     if arguments.action == "record":
         entries = {}

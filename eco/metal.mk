@@ -1,31 +1,16 @@
-# LATE CHANGE: LOWEST_RATE
-# The frozen RTL, bench and model stay as they are. The change is a set of
-# patches that is applied to a copy under $(BUILD)/eco/src; the copy's own
-# design.json names the copied files from the project's root.
-ECO_CHANGE     := lowest_rate
-ECO_SRC        := $(BUILD)/eco/src
-ECO_PATCHES    := $(sort $(wildcard eco/$(ECO_CHANGE)/*.patch))
-ECO_DESIGN     := $(ECO_SRC)/design.json
-
-.PHONY: eco-src
-
-eco-src: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.v tb/* model/*.py model/murphi/*)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	python3 eco/copy_design.py --root $(ECO_SRC) $(ECO_SRC)/design.json
+# METAL-ONLY ECO OF CTRL.LOWEST_RATE (eco_01)
+# Not included by the Makefile. These targets mapped the lowest_rate patch
+# onto the spare cells of route_13's routed database; they run at commit
+# 7f84853, where this file was eco/eco.mk with the source part that is now
+# eco/source.mk. From release 1.4 on the flow lays out the patched source
+# itself, so the base they need is no longer built.
+ECO_CHANGE := lowest_rate
 
 # SYNTHESIS OF THE PATCHED COPY
 # The same flow settings as the base, on the copied RTL; its netlist is what
 # sign-off's equiv compares the ECO database with.
 ECO_FLOW_WORK := $(CURDIR)/$(BUILD)/eco/flow
 ECO_SYNTH     := $(ECO_FLOW_WORK)/results/asap7/frl_tx/base/1_2_yosys.v
-ECO_RTL        = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
 
 .PHONY: eco-synth
 
