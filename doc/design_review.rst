@@ -11,7 +11,9 @@ testbench, and R26 to R31 from a reading of the change that gates the
 macro clocks, made with the requirements and the plan alone. R32 to R41
 come from a reading of the ``LOWEST_RATE`` change and its specification
 that traced each case through the patched RTL on a unit bench of the
-training controller and the register block. The last column names the tests and runs that exist; where one does not
+training controller and the register block. R42 to R48 come from a check
+of the patched RTL against the specification at ``PACK_WIDTH`` 256 and 128,
+with input that the specification allows. The last column names the tests and runs that exist; where one does not
 exist yet the column says so. Bench runs are named by their ``+test``
 argument.
 
@@ -407,6 +409,71 @@ argument.
      - Specification uses ``RATE`` < ``LOWEST_RATE`` and "slower", and
        names ``CTRL[6:4]`` after reset (5 on the ECO netlist, 0 on the base).
      - text only
+   * - R42
+     - high
+     - After ``CTRL`` = 0x51 at 4x12, ``phy_lane_en`` rose five ``lclk``
+       edges before the lanes' first characters, so each lane drove
+       0x00000 (LTP2, not GAP) for five edges, and after ``LINK_EN`` was
+       cleared it fell five edges before the lanes went to 0. ``phy_rate``
+       was skewed the same way.
+     - ``phy_lane_en``, ``phy_ffe`` and ``phy_rate`` follow each control
+       word through five ``lclk`` stages and change at the edge of its first
+       characters. A word waits while the previous one is in the lanes.
+     - run ``rules``, rules ``lane_enable`` and ``word_align``
+   * - R43
+     - high
+     - With LTP3 on every lane in TRAIN at 4x12, a 0x000F left LTP3 on the
+       lanes through PARK and past the change of ``phy_rate``.
+     - Patterns clear when TRAIN or RUN is left, FFE levels with the new
+       rate.
+     - run ``rules``, rules ``step_gap`` and ``stop_patterns``
+   * - R44
+     - high
+     - ``VIDEO`` 1024 pixels at 30 bpp, a DE run of 740 pixels (33 zero
+       words owed) and a blanking of 4 to 30 valid cycles: the next line was
+       dropped whole and counted.
+     - Owed zero words become a hole that the next header is placed after
+       and the packer fills in free cycles. The specification states the
+       cases that still drop a line whole.
+     - run ``rules``, rule ``short_blank`` (blanking of 1 to 30 cycles)
+   * - R45
+     - high
+     - At ``PACK_WIDTH`` 128, lines of 20 pixels at 24 bpp went out as an
+       8-character header and 8-character words, 40 characters where the
+       line format gives 48.
+     - The line is counted in 256-bit units at every width (128, 192,
+       256), so the characters sent do not depend on ``PACK_WIDTH``.
+     - ``make eco-bench-pack`` (``pack_width`` at 128 and 192)
+   * - R46
+     - medium
+     - A super block whose start slot came during a vclk reset's flush sent
+       SRL and left SRL pending, so 1021 slots of GAP (1.53 us at 4x12)
+       followed before a second SRL and the next line.
+     - An SRL sent during a flush serves it, so a flush gives one SRL.
+     - run ``rules``, rules ``reset_srl`` and ``long_flush``
+   * - R47
+     - high
+     - ``LINK_EN`` with ``RATE`` above ``LOWEST_RATE`` while the PHY
+       relocked ``lclk_lo`` after a step from 4x8 to 4x6 parked ``lclk`` on
+       ``lclk_lo`` at once, so ``lclk`` ran from the relocking clock.
+     - PARK waits until no relock is open and ``phy_ready`` is high, timed
+       by ``TRAIN_TIMEOUT`` with DOWN on expiry. After a time-out with a
+       relock open only ``phy_ready`` high is awaited.
+     - run ``rules``, rules ``restart_relock``, ``park_relock`` and
+       ``timeout_restart``
+   * - R48
+     - high
+     - An assertion between clock edges reached state that the reset does
+       not reset. ``lclk_rst_n`` could let the hub take an island beat that
+       the mid-packet flag missed, or the reverse. ``aclk_rst_n`` just
+       before the edge at which PARK takes a rate could load a third rate.
+       A flush reached ``PIXELS_DROPPED``'s inputs.
+     - The vclk and aclk reset synchronizers and both sides of the FIFO
+       flush assert at the next clock edge, and ``phy_rate`` sees the lclk
+       reset through a register.
+     - run ``rules``, rules ``reset_edges`` and ``reset_word`` (which fails
+       run alone, verification notes, section Release 1.4 bench copy); ``make reset-reach`` and its
+       bad case
 
 The same reading worked through cases that do not break the change: gated
 and ungated behaviour (the latch holds while the clock is high, so the edge

@@ -357,8 +357,12 @@ PHY:
   ``phy_rate`` only while ``lclk`` runs from the other source.
 * A relock must end within the training time-out (``TRAIN_TIMEOUT``, by
   default 1024 units of 16 ``aclk`` cycles, about 27.6 us), or the link goes
-  down. For a fallback without a lost pixel at 4K30, each rate step has
-  about 3.5 us for the relock and the sink's training together
+  down. The same holds for a relock still in progress when ``LINK_EN``
+  restarts the link from 4x12: the controller waits for it before it parks
+  ``lclk``, and a time-out of that wait enters DOWN and sets ``LINK_DOWN``
+  in ``STATUS`` and ``IRQ_STATUS``. For a fallback without a lost pixel at
+  4K30, each rate step has about 3.4 us for the relock and the sink's
+  training together
   (Baraboo-FRL plan, section FIFO depth and fallback outage).
 
 Resets:
@@ -367,11 +371,23 @@ Resets:
   together for at least 16 ``lclk_lo`` cycles, with every clock running.
 * ``lclk_rst_n`` must not be asserted while the PHY relocks ``lclk_lo``
   (``phy_ready`` low after a change to a low rate), because the reset moves
-  ``lclk`` to ``lclk_lo`` at once and nothing inside the block can wait for
-  the relock (Design review, R22).
-* Each reset acts at once when asserted and is released through a
-  two-stage synchronizer in its own domain. After power-up each reset can be
-  asserted alone, with the effects below.
+  ``lclk`` to ``lclk_lo`` at the second ``aclk`` edge after it and nothing
+  inside the block can wait for the relock (Design review, R22).
+* Each reset is asynchronous at its pin and is released through a
+  two-stage synchronizer in its own domain. Its assertion acts at clock
+  edges. ``isl_ready`` falls just after the first ``vclk`` edge after
+  ``vclk_rst_n`` or ``lclk_rst_n`` falls, and the AXI4-Lite ready and valid
+  outputs and ``irq`` just after the first ``aclk`` edge after
+  ``aclk_rst_n`` falls. The logic behind them is reset at the next edge.
+  An ``lclk_rst_n`` sets the lanes, ``phy_lane_en`` and ``phy_ffe`` to 0 at
+  the first ``lclk`` edge.
+* A transfer at that first edge is taken, since the ready output is still
+  high there. An island beat taken then is lost in the flush, except that a
+  last beat completes its packet. Under an lclk reset alone a first beat
+  taken then makes the block discard the rest of that packet. An AXI4-Lite
+  write or read taken then is carried out but gets no response, so the
+  master must drop the responses it awaits when it asserts ``aclk_rst_n``.
+* After power-up each reset can be asserted alone, with the effects below.
 
 Test ports:
 
@@ -398,8 +414,8 @@ Test ports:
      - The packer, the island intake and the vclk counters return to their
        defaults and both FIFOs are flushed on both sides. ``isl_ready`` is
        low and pixels offered are ignored. The link keeps its rate and
-       framing and sends GAP characters until the next super block, which
-       starts with SRL. The registers keep their values.
+       framing and sends GAP characters until the flush has ended and a
+       super block has started with SRL. The registers keep their values.
    * - ``aclk_rst_n``
      - The registers return to their defaults, so ``LINK_EN`` falls, and the
        AXI4-Lite ready outputs and ``irq`` are low. The scheduler completes
@@ -410,8 +426,8 @@ Test ports:
    * - ``lclk_rst_n``
      - The scheduler, the lanes and the FIFO read sides return to their
        defaults and both FIFOs are flushed on both sides. ``isl_ready`` is
-       low and ``phy_lane_en`` is 0. ``lclk`` moves to ``lclk_lo`` at once,
-       and once the switch reports it there, ``phy_rate`` is loaded with
+       low and ``phy_lane_en`` is 0. ``lclk`` moves to ``lclk_lo`` from
+       the second ``aclk`` edge, and once the switch reports it there, ``phy_rate`` is loaded with
        4x12 and the lclk domain is released. The controller then waits for
        ``phy_ready`` and selects ``lclk_hi``. Training restarts at 4x12 if
        ``LINK_EN`` is set.

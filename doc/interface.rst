@@ -38,10 +38,45 @@ and ``lclk_lo``. Both PHY clocks must run whenever ``lclk_rst_n`` is released,
 except that the PHY may disturb the one it is relocking.
 
 Each domain has an active-low asynchronous reset: ``vclk_rst_n``,
-``aclk_rst_n`` and ``lclk_rst_n``. Assertion acts at once; release is
-synchronized to the domain's clock (two cycles). At power-up all three resets
-must be held low together for at least 16 cycles of ``lclk_lo``, with every
-clock running. A reset of one domain alone does the following.
+``aclk_rst_n`` and ``lclk_rst_n``. Release is synchronized to the domain's
+clock (two cycles). At power-up all three resets must be held low together
+for at least 16 cycles of ``lclk_lo``, with every clock running.
+
+Assertion acts at clock edges. V1, A1 and L1 are the first ``vclk``,
+``aclk`` and ``lclk`` edges after a reset input falls (an input that falls
+within setup time of an edge may take the next one), and V2, A2 and L2 the
+edges after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ready outputs low
+     - state reset
+   * - ``vclk_rst_n``
+     - ``isl_ready`` from just after V1
+     - packer, island intake, vclk counters and FIFO write sides at V2;
+       FIFO read sides at L2
+   * - ``aclk_rst_n``
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` from just after A1
+     - registers, AXI state and training controller at A2
+   * - ``lclk_rst_n``
+     - ``isl_ready`` from just after V1
+     - lanes, scheduler, link registers, ``phy_lane_en`` and ``phy_ffe`` at
+       L1, so every lane drives 0 from L1; FIFO write sides and packer line
+       state at V2; clock select, rate and controller state at A2;
+       ``phy_rate`` at 4x12 once ``lclk`` runs from ``lclk_lo``
+
+A transfer at V1 or A1 is taken, because the ready output is still high
+there, and it is handled as in operation before the reset acts. An island
+beat taken at V1 is lost in the flush, except that a last beat completes its
+packet, which counts in ``PACKETS``. Under an lclk reset alone a first beat
+taken at V1 sets the mid-packet flag, so the rest of that packet is
+discarded. An AXI write or read taken at A1 is carried out and gets no
+response. From V2 and A2 the ready outputs are low.
+
+A reset of one domain alone does the following.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +87,12 @@ clock running. A reset of one domain alone does the following.
      - Packer, island intake and the vclk counters return to their defaults.
        Both FIFOs are flushed on both sides. ``isl_ready`` is low. Pixels
        offered during the reset are ignored. The link keeps its rate and
-       framing: the scheduler sends GAP characters in every data slot until
-       the next super block, which starts with an SRL start character (see
-       Framing), so the sink resynchronizes to the next line header. Registers keep their values.
+       framing. From L2 the scheduler sends GAP characters in every data
+       slot until the flush has ended and an SRL start character has been
+       sent since L2 (see Framing), so the sink resynchronizes to the next
+       line header. The last video or island character from before the
+       flush leaves within 12 ``lclk`` cycles of the assertion. Registers
+       keep their values.
    * - ``aclk_rst_n``
      - Registers return to their defaults, so ``LINK_EN`` falls. The AXI
        ready outputs and ``irq`` are low. The scheduler fills the open block
@@ -64,12 +102,16 @@ clock running. A reset of one domain alone does the following.
        until it is full, after which pixels are dropped and counted.
    * - ``lclk_rst_n``
      - The scheduler, lanes and FIFO read sides return to their defaults and
-       both FIFOs are flushed on both sides (``isl_ready`` low, pixels
-       offered are dropped and counted). ``phy_lane_en`` is 0. The clock
-       select moves to ``lclk_lo`` at once, and only when the switch reports
+       both FIFOs are flushed on both sides (``isl_ready`` low).
+       ``PIXELS_DROPPED`` counts the active pixels sampled from V1 until the
+       next line start. The pixels that the line cut by the flush had before
+       V1 are not counted, and that line does not count in
+       ``LINES_ADJUSTED``. ``phy_lane_en`` and ``phy_ffe`` are 0. The clock
+       select moves to ``lclk_lo`` at A2, and only when the switch reports
        ``lclk`` running from ``lclk_lo`` is ``phy_rate`` loaded with 4x12 and
-       the lclk domain released. The controller then waits for ``phy_ready``
-       and selects ``lclk_hi``. If ``LINK_EN`` is set, training restarts at
+       the lclk domain released. The controller then waits for
+       ``phy_ready`` and selects ``lclk_hi``. RESTART ends in IDLE, and with
+       ``LINK_EN`` set the controller goes on through SELECT to TRAIN at
        4x12.
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -106,16 +148,23 @@ Video (north, ``vclk``)
 A cycle with ``vid_valid`` high and ``vid_de`` high is an active pixel. A line
 starts with the first active pixel after a valid cycle with ``vid_de`` low.
 After a vclk reset or a flush the packer waits for such a cycle, and active
-pixels before it are dropped and counted in ``PIXELS_DROPPED``. The packer takes the top ``bpp/3`` bits of each component, so a
+pixels before it are dropped and counted in ``PIXELS_DROPPED``. A valid cycle
+with ``vid_de`` low during a flush by an lclk reset counts, so the first active pixel after the
+flush that follows such a cycle starts a line (blanking 0xFFFF in its
+header). The packer takes the top ``bpp/3`` bits of each component, so a
 pixel ``P`` has 24, 30 or 36 bits, ``P = {c2_top, c1_top, c0_top}``. Cycles
 with ``vid_valid`` low are ignored.
 
 Each line in the FIFO has exactly ``H_ACTIVE`` pixels. A DE run that is
 shorter is padded with zero pixels, and one that is longer is cut; each such
-line increments ``LINES_ADJUSTED``. Pixels cut from a long run are not counted
-in ``PIXELS_DROPPED``, which counts only pixels lost to a full FIFO, a flush
-or the wait for a line start after a reset. ``H_ACTIVE`` and ``FORMAT`` are sampled at
-the first active pixel of each line.
+line increments ``LINES_ADJUSTED``. A short run counts at the valid cycle
+with ``vid_de`` low that ends it, and a long run at its first pixel past
+``H_ACTIVE``. The zero pixels need not be written before the next line
+starts, so a short run loses no line whatever the blanking after it. Pixels
+cut from a long run are not counted in ``PIXELS_DROPPED``, which counts only
+pixels lost to a full FIFO, to a line dropped whole (see Video stream), to a
+flush or to the wait for a line start after a reset. ``H_ACTIVE`` and ``FORMAT`` are
+sampled at the first active pixel of each line.
 
 Island packets (north, ``vclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +198,9 @@ ignored. The fabric sends no BCH parity.
   beats and counted as malformed.
 * A packet with no ``isl_last`` on its fourth beat is cut to four beats. The
   following beats, up to and including the one with ``isl_last``, are
-  accepted and discarded, and the packet is counted as malformed.
+  accepted and discarded, and the packet is counted as malformed. It counts
+  in ``PACKETS``, ``PACKETS_MALFORMED`` and ``IRQ_STATUS.ISLAND_ERROR`` at
+  its fourth beat.
 * ``isl_ready`` is high only when the island FIFO has room for a whole
   packet, or while a packet already started is being received or discarded.
   It is low during a vclk or lclk reset and for up to four cycles after the
@@ -162,7 +213,8 @@ ignored. The fabric sends no BCH parity.
 
 The island FIFO holds 32 packets in its macros and up to two more in the read
 side's assembly and output registers, so up to 34 packets are accepted while
-the link is stopped. Packets leave in the order they arrived.
+the link is stopped. While the link runs, a packet leaves the 34 when the
+scheduler takes it. Packets leave in the order they arrived.
 
 AXI4-Lite (west, ``aclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,6 +332,12 @@ Every PHY output is launched by ``lclk`` and valid from half an ``lclk``
 period after the rising edge at the ``lclk_hi`` or ``lclk_lo`` pin, so the PHY
 samples it with its own clock.
 
+``phy_lane_en``, ``phy_ffe`` and ``phy_rate`` change at the ``lclk`` edge at
+which the lanes show the first character sent under the new setting, and at
+most once in five ``lclk`` cycles. A lane sends GAP or its pattern from the
+first edge at which ``phy_lane_en`` shows it on, and 0 from the first edge
+at which it shows it off.
+
 .. list-table::
    :header-rows: 1
 
@@ -356,13 +414,14 @@ table says otherwise. Unlisted bits read 0.
      - ``LINK``
      - RW
      - [7:0] ``SR_PERIOD``, super blocks from one SR to the next (0 is taken
-       as 1, default 16); [31:16] ``TRAIN_TIMEOUT`` in units of 16 aclk
+       as 1, default 16; a value written while the link runs takes effect
+       from the next SR); [31:16] ``TRAIN_TIMEOUT`` in units of 16 aclk
        cycles (0 is taken as 65536, default 1024, about 27.6 us)
    * - 0x10
      - ``STATUS``
      - RO
-     - [2:0] ``RATE``; [3] ``LINK_UP``; [4] ``TRAINING``; [5] ``LINK_DOWN``;
-       [6] ``ON_HI``, [7] ``ON_LO``, the switch reports ``lclk`` from that
+     - [2:0] ``RATE``; [3] ``LINK_UP``; [4] ``TRAINING``, set in PARK, RATE,
+       SELECT and TRAIN; [5] ``LINK_DOWN``; [6] ``ON_HI``, [7] ``ON_LO``, the switch reports ``lclk`` from that
        source; [8] ``PHY_READY``; [11:9] controller state, table below
    * - 0x14
      - ``LANES``
@@ -381,15 +440,19 @@ table says otherwise. Unlisted bits read 0.
      - the bits of ``IRQ_STATUS``, default 0
    * - 0x20
      - ``VIDEO_COUNT``
-     - RO, write clears
+     - RO, any write clears, whatever ``s_axi_wstrb``
      - [15:0] ``PIXELS_DROPPED``, [31:16] ``LINES_ADJUSTED``; saturating,
        reset by ``vclk_rst_n``
    * - 0x24
      - ``ISLAND_COUNT``
-     - RO, write clears [31:16]
+     - RO, any write clears [31:16], whatever ``s_axi_wstrb``
      - [15:0] ``PACKETS``, packets stored, wrapping; [31:16]
        ``PACKETS_MALFORMED``, saturating; reset by ``vclk_rst_n``. Malformed
        packets are stored and count in both
+
+The ``VIDEO`` and ``LINK`` fields read back as written, reserved values
+included (``H_ACTIVE`` 0, ``FORMAT`` 3, ``SR_PERIOD`` 0, ``TRAIN_TIMEOUT`` 0).
+The line header shows the value taken.
 
 ``RATE``, ``STATUS.LINK_DOWN``, the clock select and ``phy_rate`` are reset
 by ``lclk_rst_n`` only, so ``LINK_EN`` after DOWN restarts from 4x12 across an
@@ -402,32 +465,54 @@ Link training and rate fallback
 -------------------------------
 
 Setting ``LINK_EN`` starts training at the current rate (4x12 after an lclk
-reset). In TRAIN every active lane sends its training pattern, initially none
-(gap characters), and every status word from the sink is applied lane by
-lane: a nibble 1 to 8 sets the lane's pattern, 0xE raises its FFE level (at
-level 3 it counts as 0xF), and 0xF on any active lane steps the rate down.
+reset) and, like an aclk reset, sets every pattern and FFE level to 0. In
+TRAIN every active lane sends its training pattern, initially none (gap
+characters), and every status word from the sink is applied lane by lane: a
+nibble 1 to 8 sets the lane's pattern, 0xE raises its FFE level (at level 3
+it counts as 0xF), and 0xF on any active lane steps the rate down. A pattern
+or FFE level reaches the PHY outputs within 300 ns of its status word, or of
+the end of the open block if that is later.
+
 Training passes on the first status word in which every active lane reads 0.
-The controller then enters RUN and the scheduler starts framing. In RUN any
-nonzero nibble stops the scheduler. A 0xF then steps the rate down, and any
-other request returns to TRAIN at the same rate with the request applied. A
-``TRAIN_TIMEOUT`` without a pass also steps the rate down.
+The pass takes effect once the scheduler has stopped and the last change sent
+to the lclk side (lane enables, patterns, FFE levels, rate or ``SR_PERIOD``)
+has settled, 32 ``aclk`` cycles after the lclk side has acknowledged it. A
+request word before then cancels the pass. The controller then enters RUN
+and the scheduler starts framing. The time-out keeps running while a pass
+waits. After ``LINK_EN`` from IDLE at the present rate, with ``lclk`` already
+on the rate's source, the wait is about 36 ``aclk`` cycles from the entry to
+TRAIN, and after a request in RUN it is no shorter, so there a
+``TRAIN_TIMEOUT`` of 1 or 2 units (16 or 32 cycles) steps the rate before any
+pass can act. In RUN any nonzero nibble stops the scheduler. A 0xF then steps the rate down, and any other request returns to
+TRAIN at the same rate with the request applied. A ``TRAIN_TIMEOUT`` without
+a pass also steps the rate down.
 
 A rate step from rate ``r`` to ``r+1``:
 
-#. The scheduler is stopped. It fills the rest of the open character block
-   with gap characters, sends the block's parity and reports stopped once the
-   last parity character has left the PHY output registers. The video read
-   position is kept, in characters.
-#. ``lclk`` is parked on the source that rate ``r+1`` does not use, so the
-   PHY never relocks the clock that ``lclk`` runs from. If ``lclk`` already
-   runs from it, nothing changes.
+#. The scheduler is stopped. The characters decided before it sees the stop,
+   and the rest of an island packet already started, are sent first, the
+   last of them within 24 ``lclk`` cycles of the controller's decision. The
+   scheduler then fills the rest of the open character block with gap
+   characters, sends the block's parity and reports stopped once the last
+   parity character has left the PHY output registers. The rest of a packet
+   that reaches the block's parity is sent in the first data slots after the
+   link starts again. The video read position is kept, in characters.
+#. Once no relock is in progress (``phy_ready`` is high and has been seen
+   low since the last change of ``phy_rate``), ``lclk`` is parked on the
+   source that rate ``r+1`` does not use, so the PHY never relocks the clock
+   that ``lclk`` runs from. If ``lclk`` already runs from it, nothing
+   changes. A restart from 4x12 passes the same wait.
 #. ``phy_rate`` is set to ``r+1`` through the aclk to lclk handshake. After the
    acknowledge the controller waits for ``phy_ready`` low and then high. A
    restart from DOWN that finds the link at 4x12 already leaves ``phy_rate``
    as it is and waits for ``phy_ready`` high only.
 #. The controller selects the source of rate ``r+1``, waits for the switch to
-   report it, and trains at rate ``r+1``. FFE levels and patterns return to
-   0.
+   report it, and trains at rate ``r+1``.
+
+Patterns return to 0 when the controller leaves TRAIN or RUN, so the lanes
+send GAP through the step, from before ``phy_rate`` changes. FFE levels
+return to 0 with the new rate, so ``phy_ffe`` and ``phy_rate`` change at the
+same ``lclk`` edge.
 
 Past 3x3 the controller enters DOWN and ``IRQ_STATUS.LINK_DOWN`` is set. The
 scheduler stops as in step 1, and the lanes turn off once it has. Clearing and setting ``LINK_EN`` again
@@ -453,9 +538,10 @@ rate as before.
 
 The controller compares ``RATE`` with ``LOWEST_RATE`` only when it decides a
 step and when ``LINK_EN`` starts the link from IDLE. A status word sampled
-with ``scdc_valid`` at one aclk edge is acted on at the next edge, with the
-field's value before that edge, so a ``CTRL`` write that completes at the
-sampling edge counts and one that completes an edge later does not. The
+with ``scdc_valid`` at one aclk edge is acted on at the next edge (a pass can
+wait longer, as above), with the field's value before that edge, so a
+``CTRL`` write that completes at the sampling edge counts and one that
+completes an edge later does not. The
 other rules follow from this:
 
 - A step that has been decided runs on to ``r+1`` and trains there, whatever
@@ -487,12 +573,16 @@ the format as out of reach of the port only when one restart from 4x12 ends
 the same way.
 
 The time-out counter restarts at every entry to TRAIN, to each wait for
-``phy_ready`` and to RESTART (counting from the entry, the fixed wait
-included). A time-out in TRAIN steps the rate down. A time-out while
-waiting for ``phy_ready`` (in a step or in RESTART) means the PHY did not
-relock; the controller then enters DOWN rather than step again, because a
-further step could park ``lclk`` on the clock that is still relocking. So
-every step starts with ``phy_ready`` high and the previous relock finished.
+``phy_ready`` (the relock wait of step 2 included) and to RESTART (counting
+from the entry, the fixed wait included). A time-out in TRAIN steps the rate
+down. A time-out while waiting for ``phy_ready`` (in a step, a restart or
+RESTART) means the PHY did not relock. The controller then enters DOWN and
+sets ``STATUS.LINK_DOWN`` and ``IRQ_STATUS.LINK_DOWN``, rather than step
+again, because a further step could park ``lclk`` on the clock that is still
+relocking. So every park starts with ``phy_ready`` high and the previous
+relock finished. After such a time-out the next wait needs only
+``phy_ready`` high, so a PHY that never dropped ``phy_ready`` does not hold
+the next park.
 
 After an lclk reset the controller runs RESTART, which belongs to the
 sequencer, so an aclk reset during it leaves the controller in RESTART: ``lclk`` is on ``lclk_lo`` and
@@ -501,7 +591,7 @@ then selects ``lclk_hi`` and waits for the switch. A PHY whose rate did not
 change keeps ``phy_ready`` high, so the fixed wait stands in for the falling
 edge here. ``lclk_rst_n`` must not be asserted while the PHY relocks
 ``lclk_lo`` (``phy_ready`` low after a change to a low rate), because the
-reset moves ``lclk`` to ``lclk_lo`` at once and nothing inside the block can
+reset moves ``lclk`` to ``lclk_lo`` from A2 and nothing inside the block can
 wait for the relock.
 
 The clock switch changes ``lclk`` without a phase shorter than 750 ps and
@@ -541,9 +631,10 @@ characters or only data characters. The start character is SR every
 ``SR_PERIOD`` super blocks and SSB otherwise. SRL is an SR that also tells the
 sink that the video and island streams restart: the next video character is
 the first of a line header and the next island character the first of a
-packet. SRL is sent at the first super block after training passes following
-a reset or flush, and at the first super block after a flush while running.
-After a rate step the first super block starts with SR and the streams
+packet. SRL is sent at the first super block after an lclk reset, and at the first
+super block whose start slot comes after L2 of a flush (see Clocks and
+resets), whether the flush still lasts or not. A flush gives exactly one
+SRL. After a rate step the first super block starts with SR and the streams
 continue.
 
 Scrambler. Each lane has a 16-bit register ``s``, set to ``0xFFFF - k`` for
@@ -578,8 +669,8 @@ fall between them. A complete packet waits while at least ``N`` video
 characters are available, which the link's headroom over the video rate
 bounds to the rest of the active line.
 
-Video stream. A line is a header word and ``ceil(H_ACTIVE * bpp / 256)``
-pixel words of 16 characters. Pixel ``n`` of the line occupies bits
+Video stream. At every ``PACK_WIDTH`` a line is a header word and
+``ceil(H_ACTIVE * bpp / 256)`` pixel words of 16 characters. Pixel ``n`` of the line occupies bits
 ``n*bpp`` to ``n*bpp + bpp - 1`` of the line's pixel bit stream, and pixel
 character ``j`` is bits ``16j + 15`` to ``16j`` of that stream. The last word
 is padded with zero bits. The header word's characters are:
@@ -607,9 +698,27 @@ is padded with zero bits. The header word's characters are:
    * - 4 to 15
      - 0
 
+The video FIFO stores 8192 characters: 512 words at ``PACK_WIDTH`` 256,
+1024 words at 128 and 2048 slices of four characters at 192. A write is
+accepted while the level that the write side sees is at most 8128
+characters (508 words at 256, 1016 at 128), or 8112 at 192 (2028 slices).
+That level leaves out the writes of the three preceding ``vclk`` cycles and
+still counts characters read in the last few ``lclk`` cycles. With the link
+stopped the FIFO therefore drops no pixel before it holds more than 8128
+characters (8112 at 192), and it holds at most 8192.
+
 A line cut short by a full FIFO is completed with zero words after the last
 word written, so a pixel that straddles the cut keeps the bits already
-written. The dropped pixels are counted in ``PIXELS_DROPPED``.
+written. The dropped pixels are counted in ``PIXELS_DROPPED``. Zero words
+still owed when the next line starts are written later, in ``vclk`` cycles
+that the following lines leave free, one 256-bit unit a cycle (up to four at
+192). A line is dropped whole when its first pixel finds no room for its
+header and the zero words still owed before it, or finds zero words that
+were owed when the line before it started still unwritten (short DE runs in
+a row with short blanking, more likely at 128, where pixel words take twice
+the write cycles). Its
+pixels count in ``PIXELS_DROPPED`` and set ``IRQ_STATUS.VIDEO_DROP``, and
+the line does not count in ``LINES_ADJUSTED``.
 
 Island stream. Each packet is 36 bytes, 18 characters, character ``i`` being
 ``{byte 2i+1, byte 2i}``. Bytes 0 to 2 are HB0 to HB2 and byte 3 is their BCH
@@ -624,7 +733,11 @@ cycle: none sends GAP characters (``{00, 0x728D}``), LTP1 0x3FFFF, LTP2
 ``{01, w ^ C}`` with ``C`` 0x0000, 0xFFFF, 0x5555 and 0xAAAA, where ``w`` is
 the lane's scrambler word, stepped sixteen times every cycle from the lane's
 seed, which is loaded whenever the pattern changes. Patterns and FFE levels
-stay as set when training passes; a rate step or a restart sets them to 0. While the link is stopped but lanes are
-in use (during a rate step), lanes send GAP characters. Lanes are in use
-from TRAIN until the controller returns to IDLE or enters DOWN; in IDLE,
-RESTART and DOWN ``phy_lane_en`` is 0.
+stay as set when training passes. Outside TRAIN and RUN every pattern is 0.
+FFE levels are kept until the next rate is taken or ``LINK_EN`` is set
+again, in DOWN and IDLE as well. While the scheduler is stopped and lanes are
+in use, each lane sends its pattern. Lanes are in use (``LANES[27:24]``)
+from the ``aclk`` edge at which ``LINK_EN`` takes the controller out of IDLE
+until it has returned to IDLE or entered DOWN and the scheduler has stopped,
+and ``phy_lane_en`` follows through the control handshake (see the PHY ports).
+Otherwise, and always in RESTART, ``phy_lane_en`` is 0.

@@ -113,8 +113,23 @@ The FIFO word is ``PACK_WIDTH`` bits, planned at 256 and accepted from 128 to
 characters; slice ``q`` lives in macro ``q mod 16`` at address ``q / 16``. At
 256 bits a word is four slices, so the 16 macros form four banks of four
 64-bit slices. A 3840-pixel line at 30 bpp is exactly 450 words plus its
-header word. The read side is independent of ``PACK_WIDTH``, because the
-scheduler addresses characters.
+header word.
+
+The line on the link is counted in 256-bit units at every width, so the
+characters sent do not depend on ``PACK_WIDTH``. At 128 bits a unit is two
+FIFO words. A 192-bit word does not divide a unit, so there the write side
+counts slices and the level crosses in 16-character units. Below 256 bits a
+header, a line's last word and zero words complete their unit with zeros,
+so a line takes no more writes than at 256. The read side is independent of
+``PACK_WIDTH``, because the scheduler addresses characters.
+
+Zero words that a short DE run still owes when the next line starts are
+left as a hole: the FIFO places the new header after them, and the packer
+fills the hole in cycles that the new line leaves free. The count that
+crosses to ``lclk`` stops at the hole until it is filled and then climbs one
+step a ``vclk`` cycle, so its Gray code still moves one bit at a time. A
+line start is dropped whole only while an earlier hole is still open or when
+the FIFO has no room for the owed words and the header.
 
 Each slot reads only the slices it needs: at most two adjacent macros, each
 with its own address. At four lanes after a flush the read position stays a
@@ -177,16 +192,28 @@ carries.
 FIFO depth and fallback outage
 ------------------------------
 
-The video FIFO holds 8192 characters (131,072 bits). At 4K30 and 30 bpp (one
-pixel every fourth ``vclk`` cycle, 8.91 Gbps) it fills in 14.7 us; at 4K120
-in 3.7 us. A fallback loses no pixel as long as the outage, from the stop at
-the first step to the first video character at the final rate, is shorter
-than the fill time at the current video rate. From 4x12 to 3x6 there are four
-steps. Only the first stop has an open block (at most 382 ns); each step then
-costs the control handshake (about 20 ns), the PHY relock, the switch (at most
-8 ``lclk_lo`` cycles, 24 ns) and the sink's training exchange. At 4K30 that
-leaves about 3.5 us for each step's relock and training. The bench's PHY
-model relocks in 500 ns.
+The video FIFO stores 8192 characters (131,072 bits) at every
+``PACK_WIDTH``. Its write side sees the level two ``vclk`` cycles late and
+the packer registers each write once more, so up to four writes are on their
+way that the level does not show. Each covers at most a 256-bit unit (a
+line's last word at 192 bits up to six slices), so a write is accepted only
+while the level seen is at most 8128 characters (508 words at 256 bits, 1016
+at 128), or 8112 at 192 (2028 slices of 2048). With the link stopped the FIFO therefore takes more than
+8128 characters, 130,048 bits (8112 and 129,792 at 192), before it drops a
+pixel. At 4K30 and 30 bpp (one pixel every fourth ``vclk`` cycle, 8.91 Gbps)
+that fills in 14.6 us at every width, at 4K120 in 3.6 us.
+
+A fallback loses no pixel as long as the outage, from the stop at the first
+step to the first video character at the final rate, is shorter than the
+fill time at the current video rate. From 4x12 to 3x6 there are four steps.
+Only the first stop has an open block (at most 382 ns). Each step then costs
+two control words (about 20 ns each, one clearing the patterns and one
+carrying the rate), the 32 ``aclk`` cycles that the controller lets the
+first settle (54 ns), ``phy_rate``'s five cycles of the parked clock (at most
+30 ns), the switch (at most 8 ``lclk_lo`` cycles, 24 ns), the PHY relock and
+the sink's training exchange. At 4K30 that leaves
+(14.6 - 0.38 - 4 x 0.15) / 4, about 3.4 us, for each step's relock and
+training. The bench's PHY model relocks in 500 ns.
 
 Port budgets
 ------------
@@ -277,7 +304,7 @@ band, had a tree of its own 12 ps later than every tap group's, and the
 entry balance had padded ``vclk`` up to ``lclk``'s middle on top. The gate
 now loses chain buffers until its latest sink comes within half a buffer of
 the tap groups' latest, and ``vclk``, 45 ps wide on the estimate, takes no
-entry buffer (``doc/floorplan.rst``). In route_12 ``vclk`` reached its sinks
+entry buffer (floorplan notes). In route_12 ``vclk`` reached its sinks
 318.9 ps after the ``scan_clk`` pin, and the narrowest clock figure became
 the ``scan_clk`` skew over every sink, 68.9 of 80 ps, from the word gate's
 earliest register to a read slice register of ``lclk``.
@@ -311,7 +338,7 @@ in the ECO on the routed database.
 
 * The register files' inputs are met by clock arrival (above).
 * The scan chains are ordered again once the trees exist, by clock arrival
-  in bands of 4 ps (``doc/floorplan.rst``), so that a flop's ``QN`` mostly
+  in bands of 4 ps (floorplan notes), so that a flop's ``QN`` mostly
   drives the ``SI`` of a flop whose clock comes no later.
 * The port budgets count the minimum input delay from the mean clock
   arrival, so a register that takes a data input port directly needs its
@@ -365,7 +392,11 @@ Resets
 
 Each domain has an asynchronous active-low reset, released through a reset
 synchronizer. Every other flip-flop has a synchronous reset, because ASAP7's
-scan flip-flops have none. A vclk or lclk reset flushes both FIFOs on both
+scan flip-flops have none. The vclk and aclk synchronizers and both sides of
+the FIFO flush assert at the first clock edge after the input falls, so a
+ready output and the state behind it see the reset at the same edge. The
+lclk logic's synchronizer asserts at once, because the lanes and
+``phy_lane_en`` must be 0 from the first ``lclk`` edge of the reset. A vclk or lclk reset flushes both FIFOs on both
 sides and returns the packer's and the scheduler's line state to a line
 start, so each FIFO side's reset synchronizer also takes the other domain's
 reset pin. The rate, the clock select and ``phy_rate`` are reset only by

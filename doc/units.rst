@@ -58,16 +58,28 @@ Resets
      - ``lclk_rst_n`` or ``vclk_rst_n``; release also waits for ``l_rst_n``
      - scheduler read position and island read state, FIFO read sides
 
-``phy_rate`` in ``frl_link_regs`` is loaded with 0 (4x12) in a cycle with
-``l_rst_n`` low and ``on_lo_l`` high, and holds otherwise while in reset.
+Every synchronizer but ``l_rst_n``'s is built with ``ASSERT_AT_EDGE``, so
+its output falls at the first clock edge after the input and the logic takes
+the reset at the second. A ready output gated by the synchronizer output
+(``isl_ready``, the AXI readies) then falls at the edge before the state
+behind it is reset, never between edges. ``l_rst_n`` asserts at once, so the
+lanes, ``phy_lane_en`` and ``phy_ffe`` are 0 from the first ``lclk`` edge.
+
+``phy_rate`` in ``frl_link_regs`` sees ``l_rst_n`` through a register, so an
+assertion between edges cannot split its bits between the held rate and a
+new one. It is loaded with 0 (4x12) in a cycle with that register low and
+``on_lo_l`` high, and holds otherwise while in reset.
 
 Units and ports
 ---------------
 
-``frl_reset_sync`` (clk, arst_n, hold, test_mode → rst_n). Two asynchronous
-clear flip-flops. The first stage's D is ``~hold | rst_n``, so a held release
-waits but a released reset never re-asserts through ``hold``. In test mode the
-output is forced to 1.
+``frl_reset_sync #(ASSERT_AT_EDGE)`` (clk, arst_n, hold, test_mode →
+rst_n). Two flip-flops. The first stage has an asynchronous clear and its D
+is ``~hold | rst_n``, so a held release waits but a released reset never
+re-asserts through ``hold``. The second stage is cleared at once as well when
+``ASSERT_AT_EDGE`` is 0; when it is 1 the second stage only samples the
+first, so the output falls at the next clock edge, and a reset shorter than
+a cycle lasts one cycle. In test mode the output is forced to 1.
 
 ``frl_sync #(WIDTH)`` (clk, d → q). Two plain flip-flops per bit.
 
@@ -91,18 +103,37 @@ models (``models/``) give unknown read data when a read and a write to the
 same word fall within 250 ps of each other.
 
 ``frl_packer`` (vclk). Inputs: ``vid_*``, ``cfg_h_active[12:0]``,
-``cfg_fmt[1:0]`` (aclk registers, synchronous), ``wr_space`` from the FIFO,
-``count_clear``. Outputs: ``wr_valid``, ``wr_data[PACK_WIDTH-1:0]`` (one
-word per cycle at most), ``pixels_dropped[15:0]``, ``lines_adjusted[15:0]``,
-``drop_event`` (held for two vclk cycles). Word register clock gated between
-words.
+``cfg_fmt[1:0]`` (aclk registers, synchronous), ``wr_space`` and
+``wr_room[11:0]`` from the FIFO, ``count_clear``. Outputs: ``wr_valid``,
+``wr_data[PACK_WIDTH-1:0]`` (one write per cycle at most), ``wr_size[4:0]``
+(words the write covers, slices at 192 bits), ``wr_gap`` (the write fills
+the hole), ``wr_open`` with ``wr_owed[11:0]`` (a line start, and the zero
+words still owed before it), ``wr_hole`` (a hole is open),
+``pixels_dropped[15:0]``, ``lines_adjusted[15:0]``, ``drop_event`` (held
+for two vclk cycles). Word register clock gated between words.
+
+A line is counted in 256-bit units at every width. Below 256 bits a header,
+a line's last word and zero words are written through to the end of their
+unit. Zero words still owed at a line start become a hole, which the packer
+fills (``wr_gap``) in cycles without a line write, one unit a cycle, four at
+192 bits. A line start is dropped whole while a hole is still open after
+this cycle or when ``wr_room`` is smaller than the owed words and the
+header.
 
 ``frl_video_fifo #(PACK_WIDTH)`` (vclk, lclk). Storage is a ring of 8192
 characters in 2048 slices of four characters. Slice ``q`` is in macro
 ``q mod 16`` at address ``q / 16``; word ``w`` is slices ``w*S`` to
-``w*S + S - 1``, ``S = PACK_WIDTH / 64``. Write side: ``wr_valid``,
-``wr_data``, ``wr_space`` (room for one more word, counting words in
-flight). Read side: ``rd_en[15:0]``, ``rd_addr[111:0]`` (seven bits per
+``w*S + S - 1``, ``S = PACK_WIDTH / 64``. At 192 bits the write pointers
+count slices, elsewhere words. Write side: ``wr_valid``, ``wr_data``,
+``wr_size``, ``wr_gap``, ``wr_open``, ``wr_owed``, ``wr_hole``,
+``wr_space`` (room for one more write, counting writes in flight) and
+``wr_room`` (how much more). A line start moves ``write_count`` past the
+owed words and leaves ``hole_pointer`` at them for the ``wr_gap`` writes.
+``wr_space`` holds while the level is at most 508 words at 256 bits, 1016 at
+128 (8128 characters) or 2028 slices at 192 (8112 characters). The count that crosses
+(``cross_count``) stops at an open hole and climbs one step a cycle, so the
+Gray code moves one bit at a time. At 128 bits a two-word write puts the
+zero second word through its own data register. Read side: ``rd_en[15:0]``, ``rd_addr[111:0]`` (seven bits per
 macro), ``rd_slice[1023:0]`` (the slice registers, loaded in the cycle after
 the read), ``rd_words[10:0]`` (words fully sent, binary, from the
 scheduler), ``wr_words[10:0]`` (words written, binary, synchronized to
@@ -123,8 +154,12 @@ cycle). Outputs to the registers: ``packets[15:0]``, ``malformed[15:0]``,
 ``stopped``, and for each lane ``lane_char[15:0]`` and ``lane_kind[2:0]``,
 registered at the end of pipeline cycle 2. Kinds: 0 IDLE, 1 SR, 2 SRL, 3
 SSB, 4 VIDEO, 5 ISLAND, 6 GAP, 7 PARITY. The read position and level count
-characters. A flush (``lf_rst_n``) resets the read position and island state
-and makes the next start character SRL; it does not reset framing.
+characters. The level crosses in 16-character units, at 128 bits in
+8-character words. A flush (``lf_rst_n``) resets the read position and island
+state and keeps ``srl_pending`` set from its first cycle; it does not reset
+framing. The first start slot after that cycle, during or after the flush,
+sends SRL and clears ``srl_pending``, and ``flush_served`` keeps it clear for
+the rest of that flush, so a flush gives one SRL.
 
 ``frl_lane #(LANE)`` (lclk, gated). Inputs: ``lane_char``, ``lane_kind``,
 ``pattern[3:0]``. Output: ``phy_char[17:0]``, registered (pipeline cycle 7).
@@ -136,12 +171,22 @@ each request toggle from ``frl_training``, the word ``{run, lanes4,
 lane_en[3:0], pattern[15:0], ffe[7:0], phy_rate[2:0], sr_period[7:0]}`` and
 returns the acknowledge toggle. Drives ``phy_rate``, ``phy_ffe``,
 ``phy_lane_en`` and the lane enables (clock gates), and returns
-``stopped`` from the scheduler.
+``stopped`` from the scheduler. The PHY controls are loaded first into
+``_next`` registers and reach the outputs through a five-stage shift
+(``apply``), so they change at the edge at which the lanes show the word's
+first character. A new word is held back until the previous one has passed
+four stages, at least two edges after ``ctrl_req`` toggles.
 
 ``frl_training`` (aclk). SCDC intake, training state machine and link
 sequencer, the request/acknowledge source, ``sel_hi`` for the switch,
 ``phy_ready``, ``on_hi`` and ``on_lo`` synchronizers, status to the
-registers.
+registers. Leaving TRAIN or RUN clears the patterns in the same cycle
+(``clear_pattern``); the FFE levels clear with the rate taken in PARK.
+PARK changes the select or takes the rate only when halted, with the switch
+done, no relock open and ``phy_ready`` high. While it waits for a relock the
+timer runs, and a time-out enters DOWN. A time-out in RATE, SELECT or PARK
+with a relock open marks the relock's fall as seen, so the next wait needs
+only ``phy_ready`` high.
 
 ``frl_regs`` (aclk). AXI4-Lite slave, the register table of the interface
 note, ``irq``. Reads the vclk counters directly (``aclk`` is ``vclk``

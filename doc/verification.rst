@@ -213,6 +213,130 @@ exercised, because each needs about 65,536 lines, packets or blanking cycles,
 beyond the time budget of the runs. The three mutant survivors above rest on
 reading, not on a proof. Gate-level runs wait for a netlist with scan.
 
+Release 1.4 bench copy
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.4 source (``build/eco/src``, made by the patch series in
+``eco/``) is tested by its own copy of the bench, and ``tb/`` stays as it is.
+The copy's design description names twelve runs: ``workload``,
+``fallback``, ``training``, ``reset_v``, ``reset_a``, ``reset_l``,
+``islands``, ``overflow``, ``formats``, ``lanes3_down`` (the checks of
+``lanes3`` and ``down`` in one run), ``axi_lowest_rate`` (the checks of
+``axi`` and of the lowest rate) and ``rules``. ``rules`` runs the twelve checks
+below one after the other, each from its own power-up, and prints
+``RULE name: PASS`` or ``RULE name: FAIL n errors`` for each. Each can also
+run alone as ``+test=name``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - what it does
+     - result
+   * - ``lane_enable``
+     - ``CTRL`` 0x51 and 0x50 at 4x12, then four steps to 3x6 in TRAIN and a
+       clear; at every ``lclk`` edge each enabled lane must send GAP, each
+       lane that is off 0, and ``phy_rate`` must match the lanes
+     - pass, 669 edges sampled
+   * - ``step_gap``
+     - LTP3 on every lane in TRAIN at 4x12, then 0xF; GAP on every lane
+       from the step on, at the latest where ``phy_rate`` moves, and
+       ``LANES[15:0]`` 0 after the step
+     - pass
+   * - ``short_blank``
+     - ``VIDEO`` 1024 pixels at 30 bpp at 4x12, one valid cycle a ``vclk``
+       cycle; a DE run of 740 pixels, a blanking of 1, 4, 8, 16 or 30 valid
+       cycles, then two whole lines; every line kept, ``PIXELS_DROPPED`` 0,
+       ``LINES_ADJUSTED`` 1, no ``VIDEO_DROP``
+     - pass at all five
+   * - ``reset_srl``
+     - ``vclk_rst_n`` low for 20 ns, ending 4 to 24 slots before a super
+       block start, with 64-pixel lines running; one SRL, the next line
+       within 600 ns of it, ``phy_rate`` unchanged
+     - pass; next line 54 to 87 ns after the SRL
+   * - ``restart_relock``
+     - a step from 4x8 to 4x6 with the PHY holding its relock of
+       ``lclk_lo``; ``LINK_EN`` cleared and set with ``LOWEST_RATE`` 2
+       meanwhile; no ``STATUS`` read during the relock shows ``ON_LO`` or
+       neither source, and training follows at 4x12 on ``lclk_hi``
+     - pass, 297 reads during the relock
+   * - ``reset_edges``
+     - ``isl_ready`` and the AXI4-Lite ready, valid and ``irq`` outputs may
+       move only at an edge of their clock; ``lclk_rst_n`` asserted 300 ps
+       after the edge at which a first, then a last, beat is offered,
+       ``vclk_rst_n`` between edges with beats offered, ``aclk_rst_n``
+       between edges with a read and a write response held and ``irq``
+       high; ``ISLAND_COUNT`` checked after each lclk reset
+     - pass
+   * - ``word_align``
+     - steps from 4x12 to 3x3, then at 3x3 status words 0 to 20 ``aclk``
+       cycles apart; ``phy_lane_en``, ``phy_ffe`` and ``phy_rate`` change on
+       the edge of their word's first characters
+     - pass
+   * - ``reset_word``
+     - ``lclk_rst_n`` asserted while a pattern word, or a rate word, is in
+       the lane registers; the cut word never shows, every output is 0 in
+       reset, and ``phy_rate`` moves once, to 4x12, inside the reset
+     - pass in ``rules``; fails run alone (below)
+   * - ``long_flush``
+     - ``vclk_rst_n`` held for 4 us at 4x12 with video running; no data
+       character from 30 ns after assertion to release, one SRL, the first
+       line within 600 ns of release
+     - pass
+   * - ``park_relock``
+     - a step from 4x8 to 4x6 whose relock outlasts ``TRAIN_TIMEOUT``, with
+       a restart during it, and a PARK time-out into DOWN; ``lclk`` never
+       runs from the relocking clock, ``LINK_DOWN`` is set, and ``LINK_EN``
+       reaches TRAIN at 4x12 once the relock ends
+     - pass
+   * - ``timeout_restart``
+     - a PHY that keeps ``phy_ready`` high through a step, so RATE times out
+       into DOWN, then two restarts; TRAIN at 4x12 on ``lclk_hi`` within
+       5 us
+     - pass
+   * - ``stop_patterns``
+     - RUN with LTP3 on every lane, then ``LINK_EN`` cleared, and a step into
+       DOWN; only GAP after the last parity while a lane is on, 0 once off
+     - pass
+
+The results are from ``signoff run signoff/frl_tx.toml --only
+lock,design,bench`` on the release 1.4 source, in which all 19 bench items
+passed. On the source without ``eco/repairs/rtl.patch`` the first six rules
+fail (16, 3, 20, 8, 4 and 9 errors), and so do ``word_align``,
+``reset_word``, ``long_flush``, ``park_relock`` and ``stop_patterns``;
+``timeout_restart`` passes there, since the hang it guards against needs
+PARK's relock wait, and it fails on a copy of the repaired controller
+without the relock time-out clause.
+
+``reset_word`` run alone fails on the release 1.4 source (a listed miss).
+When ``lclk_rst_n`` falls in the last ``lclk`` cycle before a rate word's
+first characters, ``phy_rate`` takes that rate at the first edge of the
+reset, where the lanes are already 0, and takes 4x12 one edge later. The
+rate register sees the lclk reset through a register, so that an assertion
+between edges cannot split its bits, and the lanes see it at once. In run
+``rules`` the rule's trials do not fall in that cycle.
+
+A second top, ``frl_tx_pack_tb``, holds one ``frl_tx`` at ``PACK_WIDTH``
+128 or 192 (``FRL_TB_PACK_WIDTH``) and runs ``pack_width``: three lines of
+20 pixels at 24 bpp must give 144 video characters with header characters 4
+to 15 at 0, and lines of 37 pixels at 30 bpp, 100 at 36 bpp and 1024 at
+30 bpp follow, each checked by the sink against the line format, with
+``VIDEO_COUNT`` at 0 at the end. ``make eco-bench-pack`` runs it at both
+widths in CI; on the source without its repairs it fails at 128. Sign-off's
+bench check runs only the main top at 256, and its mutants check cannot
+build a top that sets ``PACK_WIDTH``, so the mutants and coverage figures
+are those of the main top.
+
+``make reset-reach`` runs ``scripts/reset_reach.py`` on the release 1.4
+design with ``test_mode`` held at 0. For each reset asserted alone it lists
+every place where the asserted reset (a reset port, a net on an asynchronous
+pin or the output of a flop that has one) reaches, through gates only, an
+output port or the next state of a flop that the reset does not hold
+constant, and it fails on any finding or tool error. ``make
+reset-reach-bad`` runs it on ``tests/cases/reset_reach_bad.v``, in which a
+synchronized reset gates a ready output and a flag that it does not reset,
+and must see both findings. Both are in CI.
+
 Unit benches
 ------------
 
@@ -338,9 +462,14 @@ second.
   may cross the parity and start slots at a block end.
 * LTP5 to LTP8 step the scrambler sixteen times per character, as a data
   character does.
-* A status nibble of 0 leaves the lane's pattern and FFE level as they are.
-  Passing training clears neither, and only a rate step or a restart after
-  DOWN returns them to 0.
+* A status nibble of 0 leaves the lane's pattern and FFE level as they are,
+  and passing training clears neither. Leaving TRAIN or RUN returns the
+  patterns to 0. A rate step, setting ``LINK_EN`` and an aclk reset return
+  the FFE levels to 0, and entering DOWN or IDLE keeps them. The model
+  differs in three places that no fixed case or self-test check compares:
+  it keeps both when ``LINK_EN`` is set at the present rate, it keeps the
+  patterns when ``LINK_EN`` is cleared in TRAIN or RUN, and it returns the
+  FFE levels to 0 on entering DOWN.
 
 Note that the slot filling order lets video win over a complete island
 packet whenever at least ``N`` video characters are available, so a packet
@@ -628,7 +757,7 @@ runs it.
 * lclk reset while the PHY relocks ``lclk_lo``
   (``LCLK_RESET_WHILE_LO_STABLE``). After a step into 4x6 the PHY relocks
   ``lclk_lo`` with lclk parked on ``lclk_hi``. ``lclk_rst_n`` moves the select
-  to ``lclk_lo`` at once, and the first edge from the relocking clock loads
+  to ``lclk_lo`` at the second ``aclk`` edge, and the first edge from the relocking clock loads
   ``phy_rate`` with 4x12. The lclk domain cannot tell which clock is stable
   before ``phy_ready`` rises, so we found no reading inside the block that
   avoids this. The checked model assumes that ``lclk_rst_n`` is not asserted
