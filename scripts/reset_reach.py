@@ -1,15 +1,6 @@
-"""Lists every place where an asynchronously asserted reset (a reset port, a net on
-an asynchronous pin, or the output of a flop with one) reaches, through gates
-only, an output port or the next state of a flop that the reset does not hold
-at a constant. Each reset is asserted alone, with the others released.
-
-Usage: reset_reach.py DESIGN_JSON [--hold PORT=VALUE]... [--keep DIR]
-(frl_tx: --hold test_mode=0, as in operation)
-
-Prints 'FAIL reset reach: <reset net> -> <endpoint> [file:line]' for each
-finding, then 'PASS reset reach: N flops, M resets' or a 'FAIL' line, and
-exits 1 on any finding or on any error of the tools or the inputs.
-"""
+#!/usr/bin/env python3
+# frl_tx runs with --hold test_mode=0, as in operation. A reset is asserted alone,
+# with the others released; a flop that the reset holds at a constant counts as reset by it.
 import argparse
 import glob
 import gzip
