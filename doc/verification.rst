@@ -222,7 +222,7 @@ The copy's design description names twelve runs: ``workload``,
 ``fallback``, ``training``, ``reset_v``, ``reset_a``, ``reset_l``,
 ``islands``, ``overflow``, ``formats``, ``lanes3_down`` (the checks of
 ``lanes3`` and ``down`` in one run), ``axi_lowest_rate`` (the checks of
-``axi`` and of the lowest rate) and ``rules``. ``rules`` runs the twelve checks
+``axi`` and of the lowest rate) and ``rules``. ``rules`` runs the thirteen checks
 below one after the other, each from its own power-up, and prints
 ``RULE name: PASS`` or ``RULE name: FAIL n errors`` for each. Each can also
 run alone as ``+test=name``.
@@ -298,6 +298,12 @@ run alone as ``+test=name``.
      - RUN with LTP3 on every lane, then ``LINK_EN`` cleared, and a step into
        DOWN; only GAP after the last parity while a lane is on, 0 once off
      - pass
+   * - ``short_runs``
+     - at nine widths and formats whose lines take 1 to 15 pixel words, DE
+       runs of 1, ``H_ACTIVE``/2 and ``H_ACTIVE`` - 1 pixels with a blanking
+       of 40 or 1 valid cycles, each followed by a whole line; every
+       character and the character count checked, ``PIXELS_DROPPED`` 0
+     - pass
 
 The results are from ``signoff run signoff/frl_tx.toml --only
 lock,design,bench`` on the release 1.4 source, in which all 19 bench items
@@ -307,6 +313,15 @@ fail (16, 3, 20, 8, 4 and 9 errors), and so do ``word_align``,
 ``timeout_restart`` passes there, since the hang it guards against needs
 PARK's relock wait, and it fails on a copy of the repaired controller
 without the relock time-out clause.
+
+The mutation check on the release 1.4 source catches 27 of 30 mutants in
+the general draw and 20 of 20 in the control draw. Its survivors are the
+three described above, in the same places: the write gate's clock of one
+macro, ``lane_on`` held high (no port shows a lane's clock, and a lane that
+is off is reset to its seed before it is used again), and bit 1 of
+``line_words`` inverted at the register output. ``short_runs`` passes with
+each of them on; a scratch copy in which the count is wrong where the header
+write reads it fails ``short_runs`` and 11 of the 12 runs.
 
 ``reset_word`` run alone fails on the release 1.4 source (a listed miss).
 When ``lclk_rst_n`` falls in the last ``lclk`` cycle before a rate word's
