@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 work="${BUILD:-build}/unit_scheduler_island"
 mkdir -p "$work"
+rm -f "$work/mutate_misses.txt"
 
 passed=0
 failed=0
@@ -132,9 +133,10 @@ mutate() {
     local to=$4
     local copy="$work/$name.v"
 
+    # Runs in a command substitution, so a miss is kept in a file for the count at the end.
     sed "s/$from/$to/" "$source" >"$copy"
     if cmp -s "$source" "$copy"; then
-        fail "$name: the change did not apply"
+        echo "$name: the change did not apply" >>"$work/mutate_misses.txt"
         return 1
     fi
     echo "$copy"
@@ -245,6 +247,12 @@ synthesize() {
 
 synthesize frl_scheduler rtl/frl_scheduler.v
 synthesize frl_island_fifo --blackboxed-module frl_sram_64x64 --blackboxed-module frl_sync $island_files
+
+if [ -s "$work/mutate_misses.txt" ]; then
+    while read -r line; do
+        fail "$line"
+    done <"$work/mutate_misses.txt"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
