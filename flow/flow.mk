@@ -117,6 +117,7 @@ route: flow-stale $(FLOW_SDC)
 ECO_WORK   := $(FLOW_WORK)/eco
 ECO_IN     := $(FLOW_RESULTS)/5_3_fillcell.odb
 ECO_ODB    := $(FLOW_RESULTS)/5_4_eco.odb
+ECO_LAST_ODB := $(FLOW_RESULTS)/5_5_eco.odb
 ECO_STEPS  := FF_full FF_fallback FF_shift SS_full SS_fallback SS_shift
 ECO_INPUTS := flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/corner_libraries.tcl \
 	$(wildcard constraints/*.sdc constraints/*.tcl)
@@ -166,29 +167,25 @@ ECO_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 ECO_SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib)
 
 eco: route
-	$(MAKE) --no-print-directory -f $(CURDIR)/Makefile $(ECO_ODB)
+	$(MAKE) --no-print-directory -f $(CURDIR)/Makefile $(ECO_LAST_ODB)
 	python3 scripts/flow_inputs.py record --manifest $(FLOW_MANIFEST) --also $(ECO_SRC)
 
 # The ICG's GCLK arc loses its condition in the ECO's copy of the SEQ views,
 # because OpenSTA passes no rising edge through a clock gate whose ENA or SE
 # is held at 1 (test_mode in shift). Round 1 writes its files under their
 # step names, the check round under check_ and the step name.
-$(ECO_ODB): $(ECO_IN) $(ECO_INPUTS)
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_WORK)/lib
-	test $(words $(ECO_SEQ_LIBS)) -eq 6
-	for lib in $(ECO_SEQ_LIBS); do \
-	  sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(ECO_WORK)/lib/$$(basename $$lib); \
-	done
-	input=$(ECO_IN); \
-	for round in 1 2; do \
-	  prefix=$$(if [ $$round = 1 ]; then echo ""; else echo check_; fi); \
+# One ECO round a pass of $(1), from the database $(2): repair at each mode
+# and corner, then route the new cells; the result goes to $@ and 5_route.odb.
+define eco_rounds
+	input=$(2); \
+	for round in $(1); do \
+	  prefix=$$(case $$round in 1) ;; 2) echo check_;; *) echo check$${round}_;; esac); \
 	  FRL_ECO_IN=$$input FRL_ECO_SPEF=$(ECO_WORK)/$${prefix}routed.spef \
 	    $(ECO_OPENROAD) flow/eco_extract.tcl > $(ECO_WORK)/$${prefix}extract.log 2>&1 \
 	    || { tail -20 $(ECO_WORK)/$${prefix}extract.log; exit 1; }; \
 	  previous=$$input; \
 	  for step in $(ECO_STEPS); do \
-	    if [ $$round = 2 ]; then margin=$(ECO_CHECK_MARGIN); \
+	    if [ $$round != 1 ]; then margin=$(ECO_CHECK_MARGIN); \
 	    elif [ $${step#*_} = shift ]; then margin=$(ECO_HOLD_MARGIN_SHIFT); else margin=$(ECO_HOLD_MARGIN); fi; \
 	    FRL_ROOT=$(CURDIR) FRL_ECO_CORNER=$${step%_*} FRL_ECO_MODE=$${step#*_} FRL_ECO_LIBS=$(ECO_WORK)/lib \
 	      FRL_ECO_IN=$$previous FRL_ECO_SPEF=$(ECO_WORK)/$${prefix}routed.spef FRL_ECO_HOLD_MARGIN=$$margin \
@@ -200,7 +197,7 @@ $(ECO_ODB): $(ECO_IN) $(ECO_INPUTS)
 	    previous=$(ECO_WORK)/$${prefix}$$step.odb; \
 	  done; \
 	  changed=$$(cat $(ECO_STEPS:%=$(ECO_WORK)/$${prefix}%.odb.changed) | grep -c . || true); \
-	  if [ $$round = 2 ] && [ $$changed = 0 ]; then echo "eco: the check round changed no cell"; break; fi; \
+	  if [ $$round != 1 ] && [ $$changed = 0 ]; then echo "eco: check round $$round changed no cell"; break; fi; \
 	  : > $(ECO_WORK)/$${prefix}pins.txt; \
 	  routed=""; \
 	  for attempt in 1 2 3; do \
@@ -216,6 +213,23 @@ $(ECO_ODB): $(ECO_IN) $(ECO_INPUTS)
 	done; \
 	cp $$input $(FLOW_RESULTS)/5_route.odb; \
 	cp $$input $@
+endef
+
+$(ECO_ODB): $(ECO_IN) $(ECO_INPUTS)
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)/lib
+	test $(words $(ECO_SEQ_LIBS)) -eq 6
+	for lib in $(ECO_SEQ_LIBS); do \
+	  sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(ECO_WORK)/lib/$$(basename $$lib); \
+	done
+	$(call eco_rounds,1 2,$(ECO_IN))
+
+# A third round on the check round's routed and extracted result catches the
+# paths that the check round's routing moved below its margin: in route_14
+# sign-off read +9.7 ps at FF on a lane input that the check round had left
+# above 11.5 ps. A round that changes nothing routes nothing.
+$(ECO_LAST_ODB): $(ECO_ODB)
+	$(call eco_rounds,3,$(ECO_ODB))
 
 # Fill, final report and GDS
 final: eco flow-stale $(FLOW_SDC)

@@ -4,7 +4,8 @@ the database that the ECO wrote, for every mode and corner that the ECO ran.
 Usage: eco_gap.py REPORT_JSON ECO_LOG...
 
 Prints 'ECOGAP mode corner eco signoff gap' in ps for each ECO log, with
-'check' after the figures for the logs of the ECO's check round (check_*),
+'check' after the figures for the logs of the ECO's check round (check_*) and
+'check 3' for its third round (check3_*),
 then
 'RESULT PASS', or 'FAIL ...' lines and 'RESULT FAIL' where a log has no
 'after' line or the report has no figure for its mode and corner.
@@ -50,7 +51,8 @@ def main():
             failed = True
             continue
         signoff_hold = figures[key] * 1000.0
-        round_name = " check" if os.path.basename(path).startswith("check_") else ""
+        base = os.path.basename(path)
+        round_name = " check" if base.startswith("check_") else " check 3" if base.startswith("check3_") else ""
         print(f"ECOGAP {mode} {corner} {float(eco_hold):.1f} {signoff_hold:.1f} "
               f"{float(eco_hold) - signoff_hold:+.1f}{round_name}")
     print("RESULT FAIL" if failed else "RESULT PASS")

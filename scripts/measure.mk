@@ -135,7 +135,7 @@ scan-estimate-bad:
 # The ECO's worst hold after its repair in each mode and corner against
 # sign-off's on the routed result: the gap that flow/flow.mk's margins allow for,
 # for the first round and the check round.
-ECO_GAP_LOGS = $(wildcard $(MEASURE_ECO_DIR)/[SF][SF]_*.log $(MEASURE_ECO_DIR)/check_[SF][SF]_*.log)
+ECO_GAP_LOGS = $(wildcard $(MEASURE_ECO_DIR)/[SF][SF]_*.log $(MEASURE_ECO_DIR)/check_[SF][SF]_*.log $(MEASURE_ECO_DIR)/check3_[SF][SF]_*.log)
 
 eco-gap:
 	$(call measure_run,$(MEASURE_WORK)/eco_gap,ECOGAP,python3 scripts/eco_gap.py $(MEASURE_FIGURES) $(ECO_GAP_LOGS))
