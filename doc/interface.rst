@@ -402,8 +402,7 @@ table says otherwise. Unlisted bits read 0.
      - [0] ``LINK_EN``, default 0; [6:4] ``LOWEST_RATE``, the lowest rate
        that a step may reach, coded as ``STATUS.RATE`` (default 5, 3x3; 6
        and 7 read back as written and act as 5). ``LOWEST_RATE`` is present
-       from the ECO netlist of release 1.4 on; the base netlist reads 0 there
-       and ignores the bits
+       from release 1.4 on; release 1.3 reads 0 there and ignores the bits
    * - 0x08
      - ``VIDEO``
      - RW
@@ -523,7 +522,7 @@ during a step returns the controller to IDLE as well. The rate, the select and
 a relock in progress are kept, and the next ``LINK_EN`` resumes at the select
 step, which waits for ``phy_ready`` before it selects the rate's source.
 
-Lowest rate. From the ECO netlist of release 1.4 on, a step is taken only
+Lowest rate. From release 1.4 on, a step is taken only
 while ``RATE`` < ``LOWEST_RATE`` (6 and 7 taken as 5), whatever its cause (a
 0xF nibble in TRAIN or RUN, or a ``TRAIN_TIMEOUT`` in TRAIN). Otherwise the
 controller enters DOWN and sets ``IRQ_STATUS.LINK_DOWN`` exactly as it does
@@ -558,10 +557,10 @@ other rules follow from this:
   ``LOWEST_RATE`` is, as before.
 
 Every ``CTRL`` write with byte 0 enabled sets ``LOWEST_RATE`` together with
-``LINK_EN``. Firmware written for the base netlist that writes ``CTRL`` = 1
-therefore sets the lowest rate to 4x12 and turns fallback off on the ECO
-netlist. The firmware tells the two netlists apart by ``CTRL[6:4]``, which
-reads 5 after an aclk reset on the ECO netlist and 0 on the base.
+``LINK_EN``. Firmware written for release 1.3 that writes ``CTRL`` = 1
+therefore sets the lowest rate to 4x12 and turns fallback off on release
+1.4. The firmware tells the two releases apart by ``CTRL[6:4]``, which
+reads 5 after an aclk reset from release 1.4 on and 0 on release 1.3.
 
 The hub's firmware clears ``LINK_EN``, writes ``CTRL`` with ``LINK_EN`` 0 and
 the lowest rate that carries the video format it is about to send, and then

@@ -281,3 +281,23 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing)
      - 3,645.8, no cell added
      - ``eco_01.rst``
+   * - route_14
+     - c18a543, one ``make signoff`` (release 1.4 source, empty ``build/flow``)
+     - GDS, hold ECO, ``signoff run``: PASS; every own check PASS; hold at FF +9.7 ps against the 10 ps target
+     - +70.3 (``full``, SS, sign-off)
+     - 0.0
+     - +9.7 (FF, every mode, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,729.4
+     - ``route_14.rst``
+   * - route_15
+     - 5dfe1c0, ``make signoff`` on ``route_14``'s build (hold ECO round 3)
+     - GDS, hold ECO, ``signoff run``: PASS; every own check PASS
+     - +70.3 (``full``, SS, sign-off)
+     - 0.0
+     - +11.4 (FF, every mode, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,730.3
+     - ``route_15.rst``

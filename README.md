@@ -10,93 +10,76 @@ rate down from 4x12 to 3x3 Gbps on failure, switching the link clock without a
 glitch while the video FIFO keeps filling. The block, `frl_tx`, is hardened
 flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed frl_tx](runs/images/route_12.png)
+![routed frl_tx](runs/images/route_15.png)
 
 ## Status
 
-**Release 1.4 is not made yet.** The main branch carries the work towards
-it: spare cells in the base and a late change, `CTRL.LOWEST_RATE`, made as a
-metal-only ECO on them (`eco/`, `make eco-*`). The latest release is 1.3,
-commit 523f859; it stays buildable from that commit, and the figures in this
-section and in the targets table below are still release 1.3's.
+**Release 1.4** is release 1.3 with spare cells in the base, the
+`CTRL.LOWEST_RATE` field, and the mends of seven RTL faults found against
+the interface specification, laid out in one new run. Its source is `rtl/`
+with the patch series `eco/lowest_rate` and `eco/repairs` applied in that
+order (`make eco-src` writes it to `build/eco/src`). `rtl/` and the locked
+`tb/` stay release 1.3's; the flow, `signoff/frl_tx.toml` and the bench
+copy read the patched source.
 
-State of the work (runs `route_13` and `eco_01`, records in `runs/`):
+Release 1.4 is the commit whose message begins "Release 1.4"; on
+`route_15`'s database `signoff run --release` gives **SIGNOFF PASS** (29
+checks).
 
-- Base with 25 spare groups (450 cells, 53.95 um2, 0.35% of the core),
-  `route_13`, one `make signoff` from a clean clone of commit a4e7ab5 with an
-  empty `build/` and 8 threads (100 min): **SIGNOFF PASS** (27 checks) in
-  `full`, `fallback` and `shift`, every own check passes. Power 68.9 mW, 720
-  hold buffers, 22,339 cells after routing, setup +112.5 ps at SS, hold
-  +10.9 ps at FF in every mode. One target of release 1.3 is missed by
-  0.4 ps: the `scan_clk` skew over every sink is 70.4 ps, 9.6 ps inside its
-  80 ps limit against the 10 ps margin asked for.
-- ECO of the change on `route_13` (`eco_01`, commit 7df600d): 51 gates and
-  3 flops on spare cells, 113 nets rerouted, no cell added, removed or
-  moved, 0 routing violations. `signoff run signoff/frl_tx_lowest_rate.toml`
-  gives **SIGNOFF FAIL**: `frozen`, `rtl`, `bench`, `gatesim`, `mutants`
-  and timing pass, `electrical` fails (8 spare gate inputs over the 320 ps
-  slew limit at SS, worst 355.7 ps, on long ECO nets to distant spares, and
-  3 `s_axi_araddr` inputs that reach a spare gate without the port's
-  buffer), and `equiv` ends with 31 island FIFO registers undecided against
-  the separately synthesized patched netlist.
-- The frozen bench fails 7 of its 12 runs on the patched RTL, because the
-  requested field lies in byte 0 of `CTRL` beside `LINK_EN` (Design review,
-  R32); the bench copy passes all 12 of its runs.
+Every figure in this section comes from run `route_15`
+(`runs/route_15.rst`): the database of `route_14` (one `make signoff` of
+c18a543, 8 threads) taken through the hold ECO's third round that commit
+5dfe1c0 added, then the finish stage, `signoff run signoff/frl_tx.toml
+--record` in `full`, `fallback` and `shift`, and the own checks and reports,
+by `make signoff` at 5dfe1c0:
+**SIGNOFF PASS** (28 checks) in `full`, `fallback` and `shift`, every own
+check passes, and every target below is met.
 
-**Release 1.3** is commit 523f859. Its flow,
-constraints and scripts are those of commit 2be68d7, which made run
-`route_12`: `signoff run` gives **SIGNOFF PASS** (27 checks) in `full`,
-`fallback` and `shift`, and with `--release` **SIGNOFF PASS** (28 checks).
-Every own check passes, and every target of the power and area job is met:
-68.7 mW, 738 hold buffers (737 from the tree stage and the ECO, one slew
-buffer of the ECO), 21,875 cells, setup +102.4 ps at SS, hold
-+10.8 ps at FF in every mode, and at least 11.1 ps to the limit of every
-clock figure. Since 2be68d7 only documents, records and the timing models' latency
-report (`make views-latency`: `flow/views.mk`, `scripts/model_latency.py`)
-have changed.
+The same change was first made as a metal-only ECO on the spare cells of
+`route_13` (`eco_01`, `runs/eco_01.rst`), whose sign-off failed
+(`electrical`, `equiv`). The layout of release 1.4 carries the change
+itself, so the ECO's scripts (`eco/metal.mk`, `eco/map_change.py`,
+`eco/apply_change.tcl`, `eco/change_timing.tcl`, `eco/compare_lef.py` and
+`signoff/frl_tx_lowest_rate.toml`) stay in the tree outside the build and
+CI; they run at commit 7f84853.
 
-Release 1.2 was commit 9ed3e45 (`route_11`), release 1.1 commit 6d7a600
-(`route_09`, flow of 2c8947e) and release 1.0 commit 9c035aa (`route_06`);
-each stays buildable from its commit.
+**Release 1.3** is commit 523f859 (`route_12`, flow of 2be68d7); release
+1.2 was commit 9ed3e45 (`route_11`), release 1.1 commit 6d7a600
+(`route_09`, flow of 2c8947e) and release 1.0 commit 9c035aa (`route_06`).
+Each stays buildable from its commit.
 
-Every figure below comes from run `route_12` (`runs/route_12.rst`): one
-`make signoff` from a clean clone of commit 2be68d7 with an empty `build/`
-and 8 threads, through the hold ECO, GDS, `signoff run signoff/frl_tx.toml
---record` in `full`, `fallback` and `shift`, and the own checks and reports.
-It took 121 minutes on this machine (15 cores), part of it beside a
-second run of the flow; release 1.1 took 2 h 59 min on another machine, so
-the run time depends on the machine.
+**RTL freeze**: the RTL was frozen at efcde84. The changes since, each with
+its reason from a report, a review or a failing test: 297198c registers the
+packer's character hits once, so that sign-off's `rtl` check can pair every
+register; 5a3294c clocks each register file port through its own clock gate,
+because the register files' clock pins drew 89.6 of route_09's 156.9 mW;
+`eco/lowest_rate/rtl.patch` adds the field (design review R32 to R41); and
+`eco/repairs/rtl.patch` mends the faults of design review R42 to R48.
 
-**RTL freeze**: the RTL was frozen at efcde84. Two changes followed, each
-with its reason from a report: 297198c registers the packer's character
-hits once, so that sign-off's `rtl` check can pair every register, and
-5a3294c clocks each register file port through its own clock gate, because
-the register files' clock pins drew 89.6 of route_09's 156.9 mW.
-Later RTL changes need a reason from a report, a review or a failing test.
-
-| target | specification | measured (`route_12`) |
+| target | specification | measured (`route_15`) |
 |---|---|---|
-| setup, every mode and corner after routing | met | met; worst +102.4 ps (SS, `full`), +121.6 ps (SS, `fallback`), +705.6 ps in `shift`; TNS 0 |
-| hold, every mode and corner after routing | met | met; worst +10.8 ps (FF, every mode), +14.6 ps (TT), +21.7 ps (SS); TNS 0 |
+| setup, every mode and corner after routing | met | met; worst +70.3 ps (SS, `full` and `fallback`), +726.3 ps in `shift`; TNS 0 |
+| hold, every mode and corner after routing | met | met; worst +11.4 ps (FF, every mode), +19.1 ps (TT), +28.8 ps (SS) |
 | `shift` capture paths between trees | met | timed (`scan_en` free); no miss (`make capture-pairs`) |
-| slew, capacitance, port buffers | Liberty and SDC limits | met; worst slew 301.6 ps at SS against 320 ps |
-| clock skew per domain and mode | 80 ps | `aclk` 24.7 ps, `lclk` 67.0 ps, `vclk` 43.8 ps; `aclk` and `vclk` as one group 55.5 ps; under `scan_clk` 68.9 ps over the three trees and over every sink |
-| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 228.7 ps, `lclk` 315.1 ps, `vclk` 259.5 ps (`fallback` alike, `lclk` 313.9 ps); under `scan_clk`: `aclk` 335.3 ps, `lclk` 344.0 ps, `vclk` 318.9 ps |
-| static IR drop | 2.5% per rail | 0.41% (2.86 mV), worst rail (sign-off, bench workload) |
+| slew, capacitance, port buffers | Liberty and SDC limits | met; worst slew 297 ps at SS against 320 ps |
+| clock skew per domain and mode | 80 ps | `aclk` 13.2 ps, `lclk` 61.6 ps, `vclk` 41.2 ps; `aclk` and `vclk` as one group 52.2 ps; under `scan_clk` 61.6 ps over the three trees, 67.2 ps over every sink |
+| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 222.8 ps, `lclk` 311.9 ps, `vclk` 261.8 ps; under `scan_clk`: `aclk` 321.9 ps, `lclk` 342.1 ps, `vclk` 326.1 ps |
+| static IR drop | 2.5% per rail | 0.41% (2.87 mV), worst rail (sign-off, bench workload) |
 | DRC, LVS | clean | 0 DRC on the deck's windows; 0 shorts, 0 opens, 0 unlabelled ports (no LVS deck in the kit: metal traced to pins) |
-| routing | no overflow; signals to M7, M8 and M9 power | 0 overflow, 0 detailed route violations; signals up to M7, supply pins on M9 |
-| die area | at most 16,667 um2, 1.6:1 | 163.296 by 102.060 um = 16,666.0 um2 (fixed since RTL freeze); core 158.976 by 97.740 um |
-| starting utilization | 53% | 53.23%; 55.0% after routing (cell and macro area over the core area) |
-| cells | 40,000 planned | 19,805 at synthesis, 21,875 placed after routing |
-| SLVT share of cells | at most 35% | 9.34% |
-| power | no limit | 68.7 mW on the bench workload (55.8 mW of it in the register files: 51.0 mW of their own and 4.8 mW at their pins in the typical views) |
+| routing | no overflow; signals to M7, M8 and M9 power | 0 detailed route violations; signals up to M7, supply pins on M9 |
+| die area | at most 16,667 um2, 1.6:1 | 163.296 by 102.060 um = 16,666.0 um2 (fixed since RTL freeze) |
+| cells | 23,500 after routing | 20,329 at synthesis, 22,901 after routing (450 spare cells included) |
+| hold buffers | at most 1,000 | 782 (272 tree, 510 ECO) |
+| power | at most 80 mW | 69.4 mW on the bench workload (55.8 mW of it in the register files) |
+| SLVT share of cells | at most 35% | 9.42% |
 | switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles, at six source pairs |
-| four-state run after reset | no control output unknown | RTL, synthesized and final netlist: none |
-| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 177.1 ps delay (island write), 82.3 ps skew (island read) |
-| scan shift through all 8 chains | passes | passes; fails on a cut chain as meant |
+| four-state run after reset | no control output unknown | final netlist: none (15,067 samples) |
+| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 171.9 ps delay (island write), 91.5 ps skew (video read) |
+| scan shift through all 8 chains | passes | passes |
 | bench `lost_pixels`, `lane_bubbles` (4K120 at 4x12) | 0, 0 | 0, 0 |
-| mutants caught | 85%, 70% in control | 27 of 30 (90.0%), 20 of 20 in control (100%); survivors 4 and 9 caught by unit bench copies (`doc/verification.rst`) |
-| coverage | 90% of lines and branches | 99.7% of lines (1,071 of 1,074), 99.0% of branches (577 of 583) |
+| mutants caught | 85%, 70% in control | 27 of 30 (90.0%), 20 of 20 in control (100%) |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches |
+| clock figures inside their limits | at least 10 ps | 12.8 ps worst (`scan_clk` skew over every sink) |
 
 ### Power and area job (releases 1.2 and 1.3)
 
@@ -121,46 +104,75 @@ its own extracted result (`doc/plan.rst`, `doc/floorplan.rst`).
 
 ## Closed and open
 
-Open for release 1.4 (late change on spare cells):
+Open:
 
-- ECO `electrical`: the map takes the nearest free spare of each kind, and
-  with two NAND2 and two NOR2 a group the groups beside `u_regs` and
-  `u_training` ran out, so 22 gates went to groups up to 75 um away. The fix
-  is a spare drive on long nets, or more 2-input gates per group beside the
-  register block and the controller. The input bindings of
-  `eco/lowest_rate/change.v` must take the net behind each port's buffer.
-- ECO `equiv`: 31 registers of `u_island_fifo.pkt_data` stay undecided; an
-  own ABC run with 2,000,000 conflicts did not decide them in 15 minutes
-  either. Sign-off's `rtl` check rests the same points on random runs, in
-  the base as well. Not yet answered.
-- The frozen bench on the patched RTL (`make eco-bench-locked`): 7 of 12
-  runs fail, by the register change itself (R32). A listed miss.
-- Base: `scan_clk` skew over every sink 70.4 ps, 0.4 ps short of the 10 ps
-  margin (the trees carry 50 more sinks, the spare flops).
-- `make eco-own` on the ECO database: the switch, four-state, SLVT, Gray
-  skew and clock checks in every mode, the scan shift through all 8 chains
-  (the three new registers are spare flops already on them) and the worst
-  paths pass; `eco-timing` stops on an error of its own script
-  (`eco/change_timing.tcl` asks a path end for a method it lacks), so the
-  ECO's own timing reading and its gap to sign-off were not made. Not yet
-  run: the views of the ECO database (`make eco-views`, which compares the
-  abstract with the base's) and the layout picture of the region.
-  Integration notes not yet updated for the change.
-- Records of `route_13` and `eco_01` are short (see `runs/`).
-
+- `reset_word` run alone fails on the release 1.4 source (a listed miss,
+  verification notes, section Release 1.4 bench copy): an `lclk_rst_n`
+  that falls in the last `lclk` cycle before a rate word's first
+  characters lets `phy_rate` show that rate for one cycle at the reset's
+  first edge. `phy_rate` sees the lclk reset through a register, so that an
+  assertion between edges cannot split its bits, while the lanes see it at
+  once. In run `rules` the rule's trials miss that cycle.
+- The locked bench (`tb/`) fails 7 of its 12 runs on the release 1.4 RTL
+  (`make eco-bench-locked`), because the `LOWEST_RATE` field lies in byte 0
+  of `CTRL` beside `LINK_EN` (design review R32); the bench copy passes.
+- The synchronized resets of `vclk` and `aclk` and the FIFO flush now
+  assert at a clock edge through one register stage after an asynchronous
+  first stage, so an assertion close to that edge has one cycle to resolve,
+  as a release has.
+- When the packer fills the last word of a hole, the macro write and the
+  Gray count update fall on the same `vclk` edge, one edge less than for
+  other writes; the two-flop synchronizer on `lclk` covers it, and the own
+  Gray check passes, but no check measures that margin on its own.
+- At `PACK_WIDTH` 128 a line that follows back-to-back short DE runs with a
+  short blanking can be dropped where 256 keeps it (the hole is filled one
+  256-bit unit a cycle). Widths 128 and 192 are simulated only (bench copy,
+  `make eco-bench-pack` and the unit simulations); no layout is made at
+  either.
+- The reference model (`model/`) keeps patterns and FFE levels in three
+  cases where the RTL clears or keeps them otherwise (verification notes);
+  no fixed case reaches them.
+- The metal-only ECO of `eco_01` stays failed (`electrical`, `equiv`); it is
+  not needed by release 1.4's layout.
+- The scan entry balance rests on a placement estimate that reads each tree
+  up to 11 ps off after routing (`doc/plan.rst`); the flow does not correct
+  it. The narrowest clock margin is the `scan_clk` skew over every sink.
+- The register file views are typical only (derated 10%), so every figure
+  that rests on them (hold at their inputs, power, IR drop) is an estimate.
+- Scan does not test the 36 register file clock gates' enables (R29,
+  `doc/integration.rst`).
 
 Closed:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`,
-  `doc/constraints.rst`, `doc/floorplan.rst`), review table R1 to R31
+  `doc/constraints.rst`, `doc/floorplan.rst`), review table R1 to R48
   (`doc/design_review.rst`; R26 to R31 from a reading of the register file
-  clock gating), integration notes for the hub's top owner
-  (`doc/integration.rst`).
+  clock gating, R32 to R41 from a reading of `LOWEST_RATE`, R42 to R48 from
+  a check of the release 1.4 RTL against the specification), integration
+  notes for the hub's top owner (`doc/integration.rst`). The specification
+  states the reset edges of every ready output and of the state behind it,
+  the pass, stop, flush and request latencies, the FIFO capacity by
+  `PACK_WIDTH`, and when each count moves.
+- Release 1.4's RTL (patches `eco/lowest_rate` and `eco/repairs`):
+  `CTRL.LOWEST_RATE`; the PHY controls on the edge of their word's first
+  characters; patterns cleared when TRAIN or RUN is left; PARK waiting for
+  a relock; one SRL a flush; a short DE run's zero words left as a hole, so
+  no line is lost to a short blanking; the same line format at `PACK_WIDTH`
+  128, 192 and 256; reset assertion at a clock edge for `vclk`, `aclk` and
+  the FIFO flush. Each fault has a rule in the bench copy's run `rules`
+  (or `make eco-bench-pack`) that fails on the source without the mends;
+  `make reset-reach` finds 26 places where an asserted reset reached state
+  it does not reset before the mends and none after, and fails on its bad
+  case.
+- Spare cells in the base: 25 groups, 450 cells, 53.95 um2 (0.35% of the
+  core), placed after global placement by `flow/spare_cells.tcl`, counted by
+  the floorplan check (`doc/floorplan.rst`).
 - Murphi models of the rate change and the read pipeline (`make model`), the
   Python reference model and its fixed cases (`make cases`).
 - RTL of every unit at full size with unit benches; the top-level testbench
-  (locked since release 1.1) with 12 runs, passing, and mutants and coverage
-  in CI. RTL freeze, with the register file clock gates as its second change.
+  (locked since release 1.1) with 12 runs, and its copy for release 1.4
+  with 12 runs (run `rules` holds 13 rules), passing, with mutants and
+  coverage in CI.
 - Constraints for `full`, `fallback` and `shift`; the flow from synthesis to
   GDS with our own floorplan (outline fixed at 163.296 by 102.060 um),
   macro, pin, tie cell, power grid, M7 track, scan replacement and
@@ -177,18 +189,18 @@ Closed:
   ports' own buffers as hold buffers (161 of the 173 that have a buffer). The tree stage's repair
   stops on any error but its buffer bound.
 - The hold ECO on the routed database (`make eco`, run by `make final`), at
-  FF and SS in every mode: a first round at 11 ps, then a check round at
-  11.5 ps on the first round's extracted result, and slew, capacitance and
-  fanout repaired at SS in each round. Its gap to sign-off is reported by
-  `make eco-gap` for both rounds. The library's hold buffers stay out of the
+  FF and SS in every mode: a first round at 11 ps, then check rounds at
+  11.5 ps on the previous round's routed and extracted result (two since
+  `route_15`), and slew, capacitance and fanout repaired at SS in each
+  round. Its gap to sign-off is reported by `make eco-gap` for every round. The library's hold buffers stay out of the
   repair (`route_10`).
-- `aclk` and `vclk` balanced as one group, 55.5 ps over every sink of both
-  in `full` and `fallback` (own clock check).
+- `aclk` and `vclk` balanced as one group in `full` and `fallback` (own
+  clock check).
 - Measurements on the routed database, run by `make signoff`: power by
   group, hold buffers by stage and endpoint class, register file clock pins
   against their writers, the scan entry estimate against the extracted
   trees, and the ECO's hold against sign-off's.
-- `make signoff` from a clean clone, with `route_05` to `route_12` as its
+- `make signoff` from a clean clone, with `route_05` to `route_15` as its
   records. `make views` takes the GDS that `make final` wrote and runs no
   flow stage.
 - Hand-off views (`make views`): abstract LEF, netlist, SPEF per corner, GDS,
@@ -197,24 +209,6 @@ Closed:
   `make views-check`; `make views-latency` lists the clock latency that each
   timing model carries.
 
-Open:
-
-- The scan entry balance rests on a placement estimate that reads each tree
-  up to 11 ps off after routing (the means of `vclk`, `aclk` and `lclk`
-  by -7.0, -3.2 and -2.2 ps in `route_12`); the cause is
-  traced to the layers and detours of the long entry nets
-  (`doc/plan.rst`), and the flow does not correct it. The 10 ps margin of
-  every clock figure now rests on `vclk`'s lower insertion under
-  `scan_clk`; the narrowest is the `scan_clk` skew over every sink, 11.1 ps.
-- The ECO's first round reads its own result several ps off once it is
-  routed (in `route_12` +9.1 ps in `full` at FF after its repair, +2.2 ps
-  once routed and extracted), and the check round makes up for it; the cause (the
-  new nets' placement estimate and the rerouting of their neighbours) is
-  not removed.
-- The register file views are typical only (derated 10%), so every figure
-  that rests on them (hold at their inputs, power, IR drop) is an estimate.
-- Scan does not test the 36 register file clock gates' enables (R29,
-  `doc/integration.rst`).
 
 ## Use
 
@@ -224,8 +218,12 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, bench, coverage and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case, and for the late change the patched copy's bench (`make eco-bench`) and model self-test |
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make ci` | the test command: model self-test and case check, the bench copy with coverage and mutants by `signoff`, the reset reach check and its bad case, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case, the `PACK_WIDTH` bench at 128 and 192, and the patched model's self-test |
+| `make eco-src` | release 1.4's source in `build/eco/src`: `rtl/`, `tb/` and `model/` with the patches of `eco/lowest_rate` and `eco/repairs`; every target below that reads the RTL makes it first |
+| `make eco-bench`, `make eco-bench-pack` | the bench copy's 12 runs (`signoff run --only lock,design,bench`); the `PACK_WIDTH` top at 128 and 192 |
+| `make eco-bench-locked` | the locked bench on the release 1.4 RTL (7 of 12 runs fail, design review R32; outside CI) |
+| `make reset-reach`, `make reset-reach-bad` | where an asynchronously asserted reset reaches, through gates, an output or a flop it does not reset (`scripts/reset_reach.py`); the second on a bad case that it must reject |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on release 1.4's source and bench copy |
 | `make report-modes` | setup WNS per clock in each mode on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow stages, each saving its database under `build/flow`; `eco` repairs hold on the routed database and routes the new cells; `final` gives `6_final.odb` and `6_final.gds` |
 | `make views` | after `make final`: the hand-off views in `build/flow/views` (abstract LEF, netlist, SPEF per corner, GDS, timing models per mode and corner, and a plain SDC per mode), each read back (`make views-check`); it takes the GDS that `make final` wrote |
@@ -240,10 +238,10 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 
 `build/` is the work folder; nothing in it is committed. A release run
 starts on an empty one: `git clone`, then `make signoff` and `make views`.
-On this machine (15 cores, 8 threads for the flow) that took 121
-and 6 minutes for release 1.3, with a second run of the flow beside it for
-part of the time, and 86 and 5 minutes for release 1.2 alone; on another
-machine release 1.1 took 2 h 59 min, so the time depends on the machine. `make signoff` ends with an
+On this machine (15 cores, 8 threads for the flow) `make signoff` took 138
+minutes for release 1.4's first layout (`route_14`, beside bench runs and CI
+for part of the time), and 121 minutes for release 1.3; on another machine
+release 1.1 took 2 h 59 min, so the time depends on the machine. `make signoff` ends with an
 error while an own check misses, after every check and report has run; the
 sign-off figures are in `build/signoff/frl_tx/report.json` and the own
 results in `build/own`. `make ci` takes about 15 minutes.
