@@ -463,12 +463,35 @@ The static IR drop below the M9 pins, given under Figures, adds to the drop
 of the hub's grid at those pins, so the hub's own grid has only the rest of
 the hub's budget on each rail.
 
+Release 1.4
+-----------
+
+For the hub's top owner, release 1.4 changes the following against release
+1.3. The outline, the ports and the pin placement script are those of
+release 1.3; the abstract of release 1.4 was not compared shape by shape
+with release 1.3's.
+
+* ``CTRL[6:4]`` ``LOWEST_RATE`` (default 5) stops the rate steps at a floor.
+  Every write of ``CTRL`` byte 0 sets it, so firmware must write ``CTRL``
+  with the floor it wants, and it tells the releases apart by
+  ``CTRL[6:4]`` after an aclk reset (interface specification, Lowest rate).
+* The ready outputs fall at the first clock edge after a reset input falls,
+  and a transfer at that edge is taken (Rules the block relies on, and the
+  interface specification's reset table).
+* ``phy_lane_en``, ``phy_ffe`` and ``phy_rate`` change on the edge of the
+  first characters of their setting, and the lanes send GAP through a rate
+  step.
+* ``IRQ_STATUS.LINK_DOWN`` is also set when PARK's wait for a relock times
+  out.
+* Every view (netlist, SPEF, timing models, GDS, abstract) comes from the
+  new layout, ``route_15``.
+
 Figures
 -------
 
-Every figure below comes from ``route_12`` (one ``make signoff`` from a
-clean clone of commit 2be68d7), its sign-off run and ``make views`` on its
-database. A later run will replace the whole table.
+Every figure below comes from ``route_15`` (release 1.4), its sign-off run
+and ``make views`` on its database. A later run will replace the whole
+table.
 
 .. list-table::
    :header-rows: 1
@@ -477,33 +500,35 @@ database. A later run will replace the whole table.
      - value
      - conditions
    * - power
-     - 68.7 mW, of which 51.0 mW is the register files' own figure
-       (3.0 mW for each 128x64 and 1.5 mW for each 64x64 file), 4.8 mW
-       their pins in the typical view, 6.0 mW the clock tree and
-       5.3 mW the registers
+     - 69.4 mW, of which 51.0 mW is the register files' own figure, 4.8 mW
+       their pins in the typical view, 6.5 mW the clock tree and 5.4 mW the
+       registers
      - bench workload (4K120 at 30 bpp on 4x12), TT at 0.70 V
    * - static IR drop, worst rail
-     - 0.41% (2.86 mV)
+     - 0.41% (2.87 mV)
      - at that power, fed over the M9 pins
    * - ``vclk`` / ``aclk`` arrival at the register that the SDC takes for
        the mean arrival, from which the port budgets count
-     - 226.0 / 195.1 ps
-     - SS, ``full`` and ``fallback`` (sign-off's ``reference`` rows)
+     - 227.8 / 204.0 ps
+     - SS, ``full`` and ``fallback``
    * - ``scan_clk`` arrival at that register
-     - 295.5 ps
+     - 298.3 ps
      - SS, ``shift``
    * - worst path from ``aclk`` to ``vclk`` / ``vclk`` to ``aclk``, setup
-     - +525.3 / +150.1 ps
+     - +500.1 / +121.4 ps
      - SS, ``full``
    * - worst path from ``aclk`` to ``vclk`` / ``vclk`` to ``aclk``, hold
-     - +12.3 / +54.1 ps
+     - +11.6 / +45.9 ps
      - FF, ``full``
    * - sign-off
-     - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``, 28
+     - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``, 29
        checks with ``--release``
      - ``shift`` with ``scan_en`` free, capture timed
    * - own checks
-     - every one passes; ``scan_clk`` skew in ``shift`` 68.9 ps over every sink, insertion under ``scan_clk`` at most 335.3 ps for ``aclk`` and ``vclk`` (350 ps limit) and 344.0 ps for ``lclk`` (400 ps), ``aclk`` and ``vclk`` 55.5 ps as one group
+     - every one passes; ``scan_clk`` skew in ``shift`` 67.2 ps over every
+       sink, insertion under ``scan_clk`` at most 326.1 ps for ``aclk`` and
+       ``vclk`` (350 ps limit) and 342.1 ps for ``lclk`` (400 ps), ``aclk``
+       and ``vclk`` 52.2 ps as one group
      - own clock check, SS
 
 An ``aclk`` that reaches its pin later than ``vclk`` by up to the hold
@@ -512,7 +537,7 @@ to ``vclk``, keeps hold; setup allows the setup slacks the same way at SS.
 
 The first cell behind each data input port (``vid_*``, ``isl_*``,
 ``s_axi_*``, ``scdc_*``) is one of the library's hold buffers, ``HB1xp67``
-to ``HB4xp67`` RVT, for 161 of the 173 ports that have one, so that the
+to ``HB4xp67`` RVT, for 162 of the 173 ports (``route_15``), so that the
 port budgets' hold is met inside the block; the timing models carry these
 ports' pin capacitance and their hold and setup arcs as they stand.
 
@@ -528,16 +553,16 @@ The timing models carry the block's clock latency on each clock pin, as
      - clock pin, min / max
    * - ``full``
      - SS / TT / FF
-     - ``vclk`` 190.3 / 243.6, 145.6 / 194.7, 121.7 / 169.1; ``aclk``
-       168.1 / 200.8, 127.2 / 156.5, 103.7 / 132.0; ``lclk_hi`` 220.2 /
-       295.2, 161.0 / 226.4, 125.1 / 189.5
+     - ``vclk`` 194.8 / 245.8, 149.2 / 193.5, 124.7 / 167.4; ``aclk``
+       175.0 / 195.5, 131.1 / 149.8, 105.8 / 124.0; ``lclk_hi`` 218.9 /
+       293.1, 159.1 / 224.9, 123.8 / 188.1
    * - ``fallback``
      - SS / TT / FF
-     - ``vclk`` and ``aclk`` as in ``full``; ``lclk_lo`` 219.2 / 294.9,
-       162.0 / 226.1, 125.8 / 189.1
+     - ``vclk`` and ``aclk`` as in ``full``; ``lclk_lo`` 217.3 / 292.8,
+       158.1 / 224.6, 123.1 / 187.7
    * - ``shift``
      - SS / TT / FF
-     - ``scan_clk`` 228.5 / 306.2, 170.0 / 235.1, 133.1 / 198.9
+     - ``scan_clk`` 228.6 / 303.9, 167.0 / 233.4, 130.9 / 197.5
 
 The top's tree must allow for these latencies, and its hold checks into the
 block read them from the fast model.
