@@ -244,4 +244,4 @@ for part of the time), and 121 minutes for release 1.3; on another machine
 release 1.1 took 2 h 59 min, so the time depends on the machine. `make signoff` ends with an
 error while an own check misses, after every check and report has run; the
 sign-off figures are in `build/signoff/frl_tx/report.json` and the own
-results in `build/own`. `make ci` takes about 15 minutes.
+results in `build/own`. `make ci` took 11 minutes at 88f5d7d on a clean clone.
