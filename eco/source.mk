@@ -1,11 +1,12 @@
-# RELEASE 1.4 SOURCE
-# rtl/, tb/ and model/ stay those of release 1.3, and tb/ is locked. Release
-# 1.4's source is a copy under $(BUILD)/eco/src with the patch series applied
-# in order: eco/lowest_rate (CTRL.LOWEST_RATE), then eco/repairs (mends of
-# the RTL faults found on it, with their bench runs). The copy's own
+# RELEASE SOURCE
+# rtl/, tb/ and model/ stay those of release 1.3, and tb/ is locked. The
+# release's source is a copy under $(BUILD)/eco/src with the patch series
+# applied in order: eco/lowest_rate (CTRL.LOWEST_RATE), eco/repairs (mends of
+# the RTL faults found on release 1.4's first source) and eco/repairs_1_5
+# (mends of the faults left in release 1.4), each with its bench runs. The copy's own
 # design.json names the copied files from the project's root; the flow, the
 # sign-off configuration and the bench read the copy.
-ECO_SERIES  := lowest_rate repairs
+ECO_SERIES  := lowest_rate repairs repairs_1_5
 ECO_SRC     := $(BUILD)/eco/src
 ECO_PATCHES := $(foreach series,$(ECO_SERIES),$(sort $(wildcard eco/$(series)/*.patch)))
 ECO_DESIGN  := $(ECO_SRC)/design.json
