@@ -232,7 +232,7 @@ diff -ruN base/rtl/frl_tx.v new/rtl/frl_tx.v
          .rclk     (lclk),
 diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 --- a/rtl/frl_video_fifo.v	2026-12-25 05:53:34.529191388 +0000
-+++ b/rtl/frl_video_fifo.v	2026-12-25 06:00:58.634147317 +0000
++++ b/rtl/frl_video_fifo.v	2026-12-25 06:10:31.369243605 +0000
 @@ -6,11 +6,9 @@
      input                   wrst_n,
      input                   wr_valid,
@@ -245,7 +245,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
      output reg              wr_space,
      output reg [11:0]       wr_room,
      input                   rclk,
-@@ -36,52 +34,72 @@
+@@ -36,52 +34,74 @@
      localparam UNIT_BITS  = 11 - UNIT_SHIFT;
      localparam CAPACITY   = BY_SLICE ? 2048 : 2048 / SLICES;
  
@@ -256,10 +256,11 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 -    localparam        SPACE_FULL  = CAPACITY - (BY_SLICE ? 20 : 4 * LINK_WORDS);
 -    localparam [10:0] SPACE_LEVEL = SPACE_FULL[10:0];
 -    localparam [10:0] SLICE_STEP  = SLICES[10:0];
-+    // wr_space is a register behind write_count and the packer registers its
-+    // word once more, so up to two writes are offered that the room does not
-+    // show yet, plus the one being decided. The margin allows for four, each
-+    // at most a 256-bit unit, except a last data word at 192 bits (6 slices).
++    // wr_space is loaded with the room after this cycle's write and the packer
++    // registers its word once more, so one write is offered that the room
++    // does not show yet, plus the one being decided. The margin allows for
++    // four, each at most a 256-bit unit, except a last data word at 192 bits
++    // (6 slices).
 +    localparam        MARGIN       = BY_SLICE ? 20 : 4 * LINK_WORDS;
 +    localparam [11:0] SPACE_MARGIN = MARGIN[11:0];
 +    localparam [10:0] SLICE_STEP   = SLICES[10:0];
@@ -303,6 +304,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 +    wire [11:0] clear_step     = (clear_room < row_left) ? clear_room : row_left;
 +    wire [11:0] clear_advance  = clear_now ? clear_step : 12'd0;
 +    wire [10:0] read_advance   = (read_count - read_last) << UNIT_SHIFT;
++    wire [11:0] cleared_next   = cleared + clear_advance - {1'b0, write_advance};
 +    wire [10:0] write_position = clear_now ? clear_count : write_count;
      wire [10:0] slice_pointer  = BY_SLICE ? write_position : write_position * SLICE_STEP;
 -    wire [10:0] cross_limit    = wr_hole ? hole_pointer : write_count;
@@ -337,7 +339,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              end
 -            if (cross_count[UNIT_BITS-1:0] != cross_limit[10:UNIT_SHIFT]) begin
 +            clear_count <= clear_count + clear_advance[10:0];
-+            cleared <= cleared + clear_advance - {1'b0, write_advance};
++            cleared <= cleared_next;
 +            clear_ahead <= clear_ahead + clear_advance - {1'b0, read_advance};
 +            read_last <= read_count;
 +
@@ -345,7 +347,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
                  cross_count <= cross_count + 11'd1;
              end
              write_gray <= cross_count ^ (cross_count >> 1);
-@@ -98,8 +116,6 @@
+@@ -98,8 +118,6 @@
      wire [10:0] read_gray_synced;
      wire [10:0] read_binary;
      reg         read_zero_seen;
@@ -354,7 +356,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
  
      frl_sync #(
          .WIDTH(11)
-@@ -120,7 +136,6 @@
+@@ -120,7 +138,6 @@
          if (!wrst_n) begin
              read_zero_seen <= 1'b0;
              read_count <= 11'd0;
@@ -362,19 +364,19 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              wr_space <= 1'b0;
              wr_room <= 12'd0;
          end else begin
-@@ -128,9 +143,8 @@
+@@ -128,9 +145,8 @@
                  read_zero_seen <= 1'b1;
              end
              read_count <= read_zero_seen ? read_binary : 11'd0;
 -            used <= write_count - (read_count << UNIT_SHIFT);
 -            wr_space <= (used <= SPACE_LEVEL);
 -            wr_room <= (used <= SPACE_LEVEL) ? {1'b0, SPACE_LEVEL - used} + 12'd1 : 12'd0;
-+            wr_space <= (cleared >= SPACE_MARGIN);
-+            wr_room <= (cleared >= SPACE_MARGIN) ? cleared - SPACE_MARGIN + 12'd1 : 12'd0;
++            wr_space <= (cleared_next >= SPACE_MARGIN);
++            wr_room <= (cleared_next >= SPACE_MARGIN) ? cleared_next - SPACE_MARGIN + 12'd1 : 12'd0;
          end
      end
  
-@@ -153,8 +167,9 @@
+@@ -153,8 +169,9 @@
              reg [PACK_WIDTH-1:0] write_data;
              reg [6:0]            write_address;
  
@@ -385,7 +387,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
                  write_address <= slice_pointer[10:4];
              end
  
-@@ -164,7 +179,7 @@
+@@ -164,7 +181,7 @@
              reg [PACK_WIDTH-1:0] second_data;
  
              always @(posedge wclk) begin
@@ -394,7 +396,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              end
  
              for (m = 0; m < 16; m = m + 1) begin : g_macro
-@@ -204,7 +219,7 @@
+@@ -204,7 +221,7 @@
                  end
  
                  always @(posedge wclk) begin
@@ -403,7 +405,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
                      own_address <= slice_pointer[10:4] + {6'd0, wrapped};
                  end
  
-@@ -223,7 +238,7 @@
+@@ -223,7 +240,7 @@
                  if (!wrst_n) begin
                      write_enable <= 1'b0;
                  end else begin
