@@ -232,7 +232,7 @@ diff -ruN base/rtl/frl_tx.v new/rtl/frl_tx.v
          .rclk     (lclk),
 diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 --- a/rtl/frl_video_fifo.v	2026-12-25 05:53:34.529191388 +0000
-+++ b/rtl/frl_video_fifo.v	2026-12-25 06:10:31.369243605 +0000
++++ b/rtl/frl_video_fifo.v	2026-12-25 06:25:57.444262647 +0000
 @@ -6,11 +6,9 @@
      input                   wrst_n,
      input                   wr_valid,
@@ -245,7 +245,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
      output reg              wr_space,
      output reg [11:0]       wr_room,
      input                   rclk,
-@@ -36,52 +34,74 @@
+@@ -36,52 +34,76 @@
      localparam UNIT_BITS  = 11 - UNIT_SHIFT;
      localparam CAPACITY   = BY_SLICE ? 2048 : 2048 / SLICES;
  
@@ -280,13 +280,14 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 +    // unit a cycle, so the Gray code never changes by more than one bit.
 +    localparam ROW_LOG   = BY_SLICE ? 4 : (LINK_WORDS > 1) ? 3 : 2;
 +    localparam [11:0] ROW_STEP  = 12'd1 << ROW_LOG;
-+    localparam [11:0] CLEAR_TOP = CAPACITY[11:0];
++    localparam [11:0] CLEAR_TOP   = CAPACITY[11:0];
++    localparam [12:0] ROOM_OFFSET = MARGIN[12:0] - 13'd1;
 +
      reg  [10:0] write_count;
 -    reg  [10:0] hole_pointer;
 +    reg  [10:0] clear_count;
 +    reg  [11:0] cleared;          // cleared space ahead of write_count
-+    reg  [11:0] clear_ahead;      // clear_count less the read pointer
++    reg  [11:0] clear_room;       // read space not yet cleared
 +    reg  [10:0] read_count;       // vclk copy, loaded under READ POINTER IN VCLK
 +    reg  [10:0] read_last;
      reg  [10:0] cross_count;
@@ -298,13 +299,14 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
      wire [10:0] line_base      = write_count + (line_write ? write_step : 11'd0);
 -    wire [10:0] write_position = wr_gap ? hole_pointer : write_count;
 +    wire [10:0] write_advance  = (line_write ? write_step : 11'd0) + (wr_open ? wr_owed[10:0] : 11'd0);
-+    wire [11:0] clear_room     = CLEAR_TOP - clear_ahead;
 +    wire [11:0] row_left       = ROW_STEP - {{(12-ROW_LOG){1'b0}}, clear_count[ROW_LOG-1:0]};
 +    wire        clear_now      = ~wr_valid & (clear_room != 12'd0);
-+    wire [11:0] clear_step     = (clear_room < row_left) ? clear_room : row_left;
++    wire        clear_short    = (clear_room[11:5] == 7'd0) && (clear_room[4:0] < row_left[4:0]);
++    wire [11:0] clear_step     = clear_short ? clear_room : row_left;
 +    wire [11:0] clear_advance  = clear_now ? clear_step : 12'd0;
 +    wire [10:0] read_advance   = (read_count - read_last) << UNIT_SHIFT;
 +    wire [11:0] cleared_next   = cleared + clear_advance - {1'b0, write_advance};
++    wire [12:0] room_next      = {1'b0, cleared} + {1'b0, clear_advance} - {2'b0, write_advance} - ROOM_OFFSET;
 +    wire [10:0] write_position = clear_now ? clear_count : write_count;
      wire [10:0] slice_pointer  = BY_SLICE ? write_position : write_position * SLICE_STEP;
 -    wire [10:0] cross_limit    = wr_hole ? hole_pointer : write_count;
@@ -319,7 +321,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 -            hole_pointer <= 11'd0;
 +            clear_count <= 11'd0;
 +            cleared <= 12'd0;
-+            clear_ahead <= 12'd0;
++            clear_room <= CLEAR_TOP;
 +            read_last <= 11'd0;
              cross_count <= 11'd0;
              write_gray <= 11'd0;
@@ -340,14 +342,14 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 -            if (cross_count[UNIT_BITS-1:0] != cross_limit[10:UNIT_SHIFT]) begin
 +            clear_count <= clear_count + clear_advance[10:0];
 +            cleared <= cleared_next;
-+            clear_ahead <= clear_ahead + clear_advance - {1'b0, read_advance};
++            clear_room <= clear_room - clear_advance + {1'b0, read_advance};
 +            read_last <= read_count;
 +
 +            if (cross_count[UNIT_BITS-1:0] != write_count[10:UNIT_SHIFT]) begin
                  cross_count <= cross_count + 11'd1;
              end
              write_gray <= cross_count ^ (cross_count >> 1);
-@@ -98,8 +118,6 @@
+@@ -98,8 +120,6 @@
      wire [10:0] read_gray_synced;
      wire [10:0] read_binary;
      reg         read_zero_seen;
@@ -356,7 +358,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
  
      frl_sync #(
          .WIDTH(11)
-@@ -120,7 +138,6 @@
+@@ -120,7 +140,6 @@
          if (!wrst_n) begin
              read_zero_seen <= 1'b0;
              read_count <= 11'd0;
@@ -364,19 +366,19 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              wr_space <= 1'b0;
              wr_room <= 12'd0;
          end else begin
-@@ -128,9 +145,8 @@
+@@ -128,9 +147,8 @@
                  read_zero_seen <= 1'b1;
              end
              read_count <= read_zero_seen ? read_binary : 11'd0;
 -            used <= write_count - (read_count << UNIT_SHIFT);
 -            wr_space <= (used <= SPACE_LEVEL);
 -            wr_room <= (used <= SPACE_LEVEL) ? {1'b0, SPACE_LEVEL - used} + 12'd1 : 12'd0;
-+            wr_space <= (cleared_next >= SPACE_MARGIN);
-+            wr_room <= (cleared_next >= SPACE_MARGIN) ? cleared_next - SPACE_MARGIN + 12'd1 : 12'd0;
++            wr_space <= ~room_next[12] && room_next != 13'd0;
++            wr_room <= (~room_next[12] && room_next != 13'd0) ? room_next[11:0] : 12'd0;
          end
      end
  
-@@ -153,8 +169,9 @@
+@@ -153,8 +171,9 @@
              reg [PACK_WIDTH-1:0] write_data;
              reg [6:0]            write_address;
  
@@ -387,7 +389,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
                  write_address <= slice_pointer[10:4];
              end
  
-@@ -164,7 +181,7 @@
+@@ -164,7 +183,7 @@
              reg [PACK_WIDTH-1:0] second_data;
  
              always @(posedge wclk) begin
@@ -396,7 +398,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              end
  
              for (m = 0; m < 16; m = m + 1) begin : g_macro
-@@ -204,7 +221,7 @@
+@@ -204,7 +223,7 @@
                  end
  
                  always @(posedge wclk) begin
@@ -405,7 +407,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
                      own_address <= slice_pointer[10:4] + {6'd0, wrapped};
                  end
  
-@@ -223,7 +240,7 @@
+@@ -223,7 +242,7 @@
                  if (!wrst_n) begin
                      write_enable <= 1'b0;
                  end else begin
