@@ -232,7 +232,7 @@ diff -ruN base/rtl/frl_tx.v new/rtl/frl_tx.v
          .rclk     (lclk),
 diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 --- a/rtl/frl_video_fifo.v	2026-12-25 05:53:34.529191388 +0000
-+++ b/rtl/frl_video_fifo.v	2026-12-25 06:25:57.444262647 +0000
++++ b/rtl/frl_video_fifo.v	2026-12-25 06:38:46.344285529 +0000
 @@ -6,11 +6,9 @@
      input                   wrst_n,
      input                   wr_valid,
@@ -245,7 +245,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
      output reg              wr_space,
      output reg [11:0]       wr_room,
      input                   rclk,
-@@ -36,52 +34,76 @@
+@@ -36,52 +34,87 @@
      localparam UNIT_BITS  = 11 - UNIT_SHIFT;
      localparam CAPACITY   = BY_SLICE ? 2048 : 2048 / SLICES;
  
@@ -298,15 +298,21 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
      wire [10:0] write_step     = (LINK_WORDS > 1 || BY_SLICE) ? {6'd0, wr_size} : 11'd1;
      wire [10:0] line_base      = write_count + (line_write ? write_step : 11'd0);
 -    wire [10:0] write_position = wr_gap ? hole_pointer : write_count;
-+    wire [10:0] write_advance  = (line_write ? write_step : 11'd0) + (wr_open ? wr_owed[10:0] : 11'd0);
 +    wire [11:0] row_left       = ROW_STEP - {{(12-ROW_LOG){1'b0}}, clear_count[ROW_LOG-1:0]};
 +    wire        clear_now      = ~wr_valid & (clear_room != 12'd0);
 +    wire        clear_short    = (clear_room[11:5] == 7'd0) && (clear_room[4:0] < row_left[4:0]);
 +    wire [11:0] clear_step     = clear_short ? clear_room : row_left;
-+    wire [11:0] clear_advance  = clear_now ? clear_step : 12'd0;
-+    wire [10:0] read_advance   = (read_count - read_last) << UNIT_SHIFT;
-+    wire [11:0] cleared_next   = cleared + clear_advance - {1'b0, write_advance};
-+    wire [12:0] room_next      = {1'b0, cleared} + {1'b0, clear_advance} - {2'b0, write_advance} - ROOM_OFFSET;
++    wire [11:0] clear_idle     = (clear_room != 12'd0) ? clear_step : 12'd0;
++    wire [11:0] owed_advance   = wr_open ? {1'b0, wr_owed[10:0]} : 12'd0;
++    wire [11:0] read_advance   = {1'b0, (read_count - read_last) << UNIT_SHIFT};
++
++    // wr_valid comes late from the packer, so the counts are summed for a
++    // cycle with and without a write, and wr_valid picks one.
++    wire [11:0] cleared_idle   = cleared + clear_idle - owed_advance;
++    wire [11:0] cleared_busy   = cleared - {1'b0, write_step} - owed_advance;
++    wire [12:0] room_idle      = {1'b0, cleared} + {1'b0, clear_idle} - {1'b0, owed_advance} - ROOM_OFFSET;
++    wire [12:0] room_busy      = {1'b0, cleared} - {2'b0, write_step} - {1'b0, owed_advance} - ROOM_OFFSET;
++    wire [12:0] room_next      = wr_valid ? room_busy : room_idle;
 +    wire [10:0] write_position = clear_now ? clear_count : write_count;
      wire [10:0] slice_pointer  = BY_SLICE ? write_position : write_position * SLICE_STEP;
 -    wire [10:0] cross_limit    = wr_hole ? hole_pointer : write_count;
@@ -329,27 +335,31 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              if (wr_open) begin
                  write_count <= line_base + wr_owed[10:0];
 -                hole_pointer <= line_base;
--            end else begin
++            end else if (line_write) begin
++                write_count <= write_count + write_step;
++            end
++            if (wr_valid) begin
++                cleared <= cleared_busy;
++                clear_room <= clear_room + read_advance;
+             end else begin
 -                if (line_write) begin
 -                    write_count <= write_count + write_step;
 -                end
 -                if (wr_valid && wr_gap) begin
 -                    hole_pointer <= hole_pointer + write_step;
 -                end
-+            end else if (line_write) begin
-+                write_count <= write_count + write_step;
++                clear_count <= clear_count + clear_idle[10:0];
++                cleared <= cleared_idle;
++                clear_room <= clear_room - clear_idle + read_advance;
              end
 -            if (cross_count[UNIT_BITS-1:0] != cross_limit[10:UNIT_SHIFT]) begin
-+            clear_count <= clear_count + clear_advance[10:0];
-+            cleared <= cleared_next;
-+            clear_room <= clear_room - clear_advance + {1'b0, read_advance};
 +            read_last <= read_count;
 +
 +            if (cross_count[UNIT_BITS-1:0] != write_count[10:UNIT_SHIFT]) begin
                  cross_count <= cross_count + 11'd1;
              end
              write_gray <= cross_count ^ (cross_count >> 1);
-@@ -98,8 +120,6 @@
+@@ -98,8 +131,6 @@
      wire [10:0] read_gray_synced;
      wire [10:0] read_binary;
      reg         read_zero_seen;
@@ -358,7 +368,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
  
      frl_sync #(
          .WIDTH(11)
-@@ -120,7 +140,6 @@
+@@ -120,7 +151,6 @@
          if (!wrst_n) begin
              read_zero_seen <= 1'b0;
              read_count <= 11'd0;
@@ -366,7 +376,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              wr_space <= 1'b0;
              wr_room <= 12'd0;
          end else begin
-@@ -128,9 +147,8 @@
+@@ -128,9 +158,8 @@
                  read_zero_seen <= 1'b1;
              end
              read_count <= read_zero_seen ? read_binary : 11'd0;
@@ -378,7 +388,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
          end
      end
  
-@@ -153,8 +171,9 @@
+@@ -153,8 +182,9 @@
              reg [PACK_WIDTH-1:0] write_data;
              reg [6:0]            write_address;
  
@@ -389,7 +399,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
                  write_address <= slice_pointer[10:4];
              end
  
-@@ -164,7 +183,7 @@
+@@ -164,7 +194,7 @@
              reg [PACK_WIDTH-1:0] second_data;
  
              always @(posedge wclk) begin
@@ -398,7 +408,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              end
  
              for (m = 0; m < 16; m = m + 1) begin : g_macro
-@@ -204,7 +223,7 @@
+@@ -204,7 +234,7 @@
                  end
  
                  always @(posedge wclk) begin
@@ -407,7 +417,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
                      own_address <= slice_pointer[10:4] + {6'd0, wrapped};
                  end
  
-@@ -223,7 +242,7 @@
+@@ -223,7 +253,7 @@
                  if (!wrst_n) begin
                      write_enable <= 1'b0;
                  end else begin
