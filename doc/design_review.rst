@@ -13,7 +13,8 @@ come from a reading of the ``LOWEST_RATE`` change and its specification
 that traced each case through the patched RTL on a unit bench of the
 training controller and the register block. R42 to R48 come from a check
 of the patched RTL against the specification at ``PACK_WIDTH`` 256 and 128,
-with input that the specification allows. The last column names the tests and runs that exist; where one does not
+with input that the specification allows, and R49 and R50 from a check of
+release 1.4's source in the same way. The last column names the tests and runs that exist; where one does not
 exist yet the column says so. Bench runs are named by their ``+test``
 argument.
 
@@ -433,8 +434,8 @@ argument.
        words owed) and a blanking of 4 to 30 valid cycles: the next line was
        dropped whole and counted.
      - Owed zero words become a hole that the next header is placed after
-       and the packer fills in free cycles. The specification states the
-       cases that still drop a line whole.
+       (zeroed as R49 gives). The specification states when a line is still
+       dropped whole.
      - run ``rules``, rule ``short_blank`` (blanking of 1 to 30 cycles)
    * - R45
      - high
@@ -469,11 +470,35 @@ argument.
        before the edge at which PARK takes a rate could load a third rate.
        A flush reached ``PIXELS_DROPPED``'s inputs.
      - The vclk and aclk reset synchronizers and both sides of the FIFO
-       flush assert at the next clock edge, and ``phy_rate`` sees the lclk
-       reset through a register.
-     - run ``rules``, rules ``reset_edges`` and ``reset_word`` (which fails
-       run alone, verification notes, section Release 1.4 bench copy); ``make reset-reach`` and its
-       bad case
+       flush assert at the next clock edge, and ``phy_rate`` follows one
+       register that sees the lclk reset (R50).
+     - run ``rules``, rules ``reset_edges`` and ``reset_word``; ``make
+       reset-reach`` and its bad case
+   * - R49
+     - high
+     - ``VIDEO`` 1024 pixels at 30 bpp at 4x12, FIFO empty, DE runs of 100,
+       100, 1024 and 1024 pixels with 8 low cycles between: the first
+       1024-pixel line was dropped whole (``PIXELS_DROPPED`` 1024), because
+       the FIFO tracked one hole and the first short run's hole was still
+       being filled when the line after the second one started.
+     - The write side clears each unit once it has been read and offers
+       only cleared space as room, so a hole needs no writes and any number
+       can be open. The crossing no longer waits for a hole.
+     - run ``rules``, rule ``short_lines``; ``make eco-bench-pack``
+       (``pack_width`` at 128 and 192)
+   * - R50
+     - high
+     - A step from 4x8 to 4x6 (``lclk`` kept on ``lclk_hi``) with
+       ``lclk_rst_n`` falling in the ``lclk`` cycle before ``phy_rate``
+       would change: at the reset's first edge the lanes went to 0 and
+       ``phy_rate`` went from 2 to 3 and stayed, so the PHY relocked the
+       clock that the reset then moved ``lclk`` onto.
+     - ``phy_rate`` is a word's rate only from an edge at which one
+       register, ``taken``, sees the reset released and the word's first
+       characters show; every bit follows that register, so the bits cannot
+       split.
+     - run ``rules``, rule ``rate_reset`` (the assertion swept across the
+       cycles before the change)
 
 The same reading worked through cases that do not break the change: gated
 and ungated behaviour (the latch holds while the clock is high, so the edge

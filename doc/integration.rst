@@ -463,6 +463,27 @@ The static IR drop below the M9 pins, given under Figures, adds to the drop
 of the hub's grid at those pins, so the hub's own grid has only the rest of
 the hub's budget on each rail.
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of release 1.4 and changes no port, no pin
+and no outline. For the hub's top owner:
+
+* ``phy_rate`` is driven through a two-input selection after its
+  registers (``taken ? rate_word : shown`` in ``frl_link_regs``), still
+  launched by ``lclk`` and inside the same output budget, half an ``lclk``
+  period. It can glitch after an ``lclk`` edge at which it keeps its value
+  and settles inside that budget, so the PHY must sample it with its clock,
+  as the interface specification already requires of every PHY output.
+* An ``lclk_rst_n`` that falls before the edge of a rate word's first
+  characters leaves ``phy_rate`` at the rate shown before, until it takes
+  4x12 once ``lclk`` runs from ``lclk_lo``.
+* Short DE runs in a row lose no line while the video FIFO has room. The
+  FIFO's room is the read space it has cleared, which after a reset or
+  flush grows from one line header to the whole FIFO within 128 ``vclk``
+  cycles (interface specification, Video stream).
+* Every view comes from the new layout, ``route_16``.
+
 Release 1.4
 -----------
 

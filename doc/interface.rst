@@ -66,7 +66,9 @@ edges after them.
      - lanes, scheduler, link registers, ``phy_lane_en`` and ``phy_ffe`` at
        L1, so every lane drives 0 from L1; FIFO write sides and packer line
        state at V2; clock select, rate and controller state at A2;
-       ``phy_rate`` at 4x12 once ``lclk`` runs from ``lclk_lo``
+       ``phy_rate`` keeps the rate it shows before L1 (a word whose first
+       characters would show at L1 or later never reaches it) and takes
+       4x12 once ``lclk`` runs from ``lclk_lo``
 
 A transfer at V1 or A1 is taken, because the ready output is still high
 there, and it is handled as in operation before the reset acts. An island
@@ -160,7 +162,8 @@ shorter is padded with zero pixels, and one that is longer is cut; each such
 line increments ``LINES_ADJUSTED``. A short run counts at the valid cycle
 with ``vid_de`` low that ends it, and a long run at its first pixel past
 ``H_ACTIVE``. The zero pixels need not be written before the next line
-starts, so a short run loses no line whatever the blanking after it. Pixels
+starts, so short runs lose no line while the FIFO has room, however many
+come in a row and whatever the blanking after them. Pixels
 cut from a long run are not counted in ``PIXELS_DROPPED``, which counts only
 pixels lost to a full FIFO, to a line dropped whole (see Video stream), to a
 flush or to the wait for a line start after a reset. ``H_ACTIVE`` and ``FORMAT`` are
@@ -701,23 +704,28 @@ The video FIFO stores 8192 characters: 512 words at ``PACK_WIDTH`` 256,
 1024 words at 128 and 2048 slices of four characters at 192. A write is
 accepted while the level that the write side sees is at most 8128
 characters (508 words at 256, 1016 at 128), or 8112 at 192 (2028 slices).
-That level leaves out the writes of the three preceding ``vclk`` cycles and
-still counts characters read in the last few ``lclk`` cycles. With the link
-stopped the FIFO therefore drops no pixel before it holds more than 8128
-characters (8112 at 192), and it holds at most 8192.
+The write side clears each unit to zero once it has been read, up to 64
+characters in every ``vclk`` cycle without a write, and counts only cleared
+space as room. The level it sees therefore still counts characters read in
+the last few ``lclk`` cycles until their space is cleared, and it leaves out
+the write of the preceding ``vclk`` cycle. With the link stopped the FIFO
+drops no pixel before it holds more than 8128 characters (8112 at 192), and
+it holds at most 8192. A reset or flush leaves nothing cleared: the room
+covers a line's header from the first ``vclk`` cycle after the release (the
+second at 128 and 192) and grows by up to 64 characters a cycle, so the
+whole FIFO is room again within 128 cycles. A short DE run in that time
+keeps the line after it only if the room already covers the zero words it
+owes.
 
 A line cut short by a full FIFO is completed with zero words after the last
 word written, so a pixel that straddles the cut keeps the bits already
 written. The dropped pixels are counted in ``PIXELS_DROPPED``. Zero words
-still owed when the next line starts are written later, in ``vclk`` cycles
-that the following lines leave free, one 256-bit unit a cycle (up to four at
-192). A line is dropped whole when its first pixel finds no room for its
-header and the zero words still owed before it, or finds zero words that
-were owed when the line before it started still unwritten (short DE runs in
-a row with short blanking, more likely at 128, where pixel words take twice
-the write cycles). Its
-pixels count in ``PIXELS_DROPPED`` and set ``IRQ_STATUS.VIDEO_DROP``, and
-the line does not count in ``LINES_ADJUSTED``.
+still owed when the next line starts need no writes: the next header is
+placed after them, in space that is already cleared. A line is dropped whole
+only when its first pixel finds no room for its header and the zero words
+still owed before it. Its pixels count in ``PIXELS_DROPPED`` and set
+``IRQ_STATUS.VIDEO_DROP``, and the line does not count in
+``LINES_ADJUSTED``.
 
 Island stream. Each packet is 36 bytes, 18 characters, character ``i`` being
 ``{byte 2i+1, byte 2i}``. Bytes 0 to 2 are HB0 to HB2 and byte 3 is their BCH

@@ -124,12 +124,13 @@ so a line takes no more writes than at 256. The read side is independent of
 ``PACK_WIDTH``, because the scheduler addresses characters.
 
 Zero words that a short DE run still owes when the next line starts are
-left as a hole: the FIFO places the new header after them, and the packer
-fills the hole in cycles that the new line leaves free. The count that
-crosses to ``lclk`` stops at the hole until it is filled and then climbs one
-step a ``vclk`` cycle, so its Gray code still moves one bit at a time. A
-line start is dropped whole only while an earlier hole is still open or when
-the FIFO has no room for the owed words and the header.
+left as a hole: the FIFO places the new header after them. The write side
+clears every unit to zero once it has been read, a row of 16 slices in a
+cycle without a write, and offers only cleared space as room, so a hole
+needs no writes and any number of holes can be open. The count that crosses
+to ``lclk`` never waits for a hole and climbs one step a ``vclk`` cycle, so
+its Gray code still moves one bit at a time. A line start is dropped whole
+only when the FIFO has no room for the owed words and the header.
 
 Each slot reads only the slices it needs: at most two adjacent macros, each
 with its own address. At four lanes after a flush the read position stays a

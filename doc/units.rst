@@ -65,10 +65,13 @@ the reset at the second. A ready output gated by the synchronizer output
 behind it is reset, never between edges. ``l_rst_n`` asserts at once, so the
 lanes, ``phy_lane_en`` and ``phy_ffe`` are 0 from the first ``lclk`` edge.
 
-``phy_rate`` in ``frl_link_regs`` sees ``l_rst_n`` through a register, so an
-assertion between edges cannot split its bits between the held rate and a
-new one. It is loaded with 0 (4x12) in a cycle with that register low and
-``on_lo_l`` high, and holds otherwise while in reset.
+``phy_rate`` in ``frl_link_regs`` is ``taken ? rate_word : shown``.
+``taken`` is the one register that sees ``l_rst_n`` at the edge where a
+word's first characters show, so a word that the reset cuts never reaches
+``phy_rate``, and an assertion between edges cannot split its bits between
+the held rate and a new one. ``shown`` takes the rate at the next edge. It
+is loaded with 0 (4x12) in a cycle with ``rate_rst_n`` (``l_rst_n`` through
+a register) low and ``on_lo_l`` high, and holds otherwise while in reset.
 
 Units and ports
 ---------------
@@ -106,33 +109,32 @@ same word fall within 250 ps of each other.
 ``cfg_fmt[1:0]`` (aclk registers, synchronous), ``wr_space`` and
 ``wr_room[11:0]`` from the FIFO, ``count_clear``. Outputs: ``wr_valid``,
 ``wr_data[PACK_WIDTH-1:0]`` (one write per cycle at most), ``wr_size[4:0]``
-(words the write covers, slices at 192 bits), ``wr_gap`` (the write fills
-the hole), ``wr_open`` with ``wr_owed[11:0]`` (a line start, and the zero
-words still owed before it), ``wr_hole`` (a hole is open),
+(words the write covers, slices at 192 bits), ``wr_open`` with
+``wr_owed[11:0]`` (a line start, and the zero words still owed before it),
 ``pixels_dropped[15:0]``, ``lines_adjusted[15:0]``, ``drop_event`` (held
 for two vclk cycles). Word register clock gated between words.
 
 A line is counted in 256-bit units at every width. Below 256 bits a header,
 a line's last word and zero words are written through to the end of their
-unit. Zero words still owed at a line start become a hole, which the packer
-fills (``wr_gap``) in cycles without a line write, one unit a cycle, four at
-192 bits. A line start is dropped whole while a hole is still open after
-this cycle or when ``wr_room`` is smaller than the owed words and the
-header.
+unit. Zero words still owed at a line start become a hole, which needs no
+writes because the FIFO's room is cleared space. A line start is dropped
+whole only when ``wr_room`` is smaller than the owed words and the header.
 
 ``frl_video_fifo #(PACK_WIDTH)`` (vclk, lclk). Storage is a ring of 8192
 characters in 2048 slices of four characters. Slice ``q`` is in macro
 ``q mod 16`` at address ``q / 16``; word ``w`` is slices ``w*S`` to
 ``w*S + S - 1``, ``S = PACK_WIDTH / 64``. At 192 bits the write pointers
 count slices, elsewhere words. Write side: ``wr_valid``, ``wr_data``,
-``wr_size``, ``wr_gap``, ``wr_open``, ``wr_owed``, ``wr_hole``,
-``wr_space`` (room for one more write, counting writes in flight) and
-``wr_room`` (how much more). A line start moves ``write_count`` past the
-owed words and leaves ``hole_pointer`` at them for the ``wr_gap`` writes.
+``wr_size``, ``wr_open``, ``wr_owed``, ``wr_space`` (room for one more
+write, counting writes in flight) and ``wr_room`` (how much more). Each unit
+is cleared to zero at ``clear_count`` once the read pointer has passed it,
+up to a row of 16 slices in a cycle without a packer write, and only the
+cleared space ahead of ``write_count`` (``cleared``) is room. A line start
+moves ``write_count`` past the owed words, which are already zero.
 ``wr_space`` holds while the level is at most 508 words at 256 bits, 1016 at
-128 (8128 characters) or 2028 slices at 192 (8112 characters). The count that crosses
-(``cross_count``) stops at an open hole and climbs one step a cycle, so the
-Gray code moves one bit at a time. At 128 bits a two-word write puts the
+128 (8128 characters) or 2028 slices at 192 (8112 characters). The count
+that crosses (``cross_count``) follows ``write_count`` one step a cycle, so
+the Gray code moves one bit at a time. At 128 bits a two-word write puts the
 zero second word through its own data register. Read side: ``rd_en[15:0]``, ``rd_addr[111:0]`` (seven bits per
 macro), ``rd_slice[1023:0]`` (the slice registers, loaded in the cycle after
 the read), ``rd_words[10:0]`` (words fully sent, binary, from the

@@ -213,16 +213,16 @@ exercised, because each needs about 65,536 lines, packets or blanking cycles,
 beyond the time budget of the runs. The three mutant survivors above rest on
 reading, not on a proof. Gate-level runs wait for a netlist with scan.
 
-Release 1.4 bench copy
-~~~~~~~~~~~~~~~~~~~~~~
+Release bench copy
+~~~~~~~~~~~~~~~~~~
 
-The release 1.4 source (``build/eco/src``, made by the patch series in
+The release source (``build/eco/src``, made by the patch series in
 ``eco/``) is tested by its own copy of the bench, and ``tb/`` stays as it is.
 The copy's design description names twelve runs: ``workload``,
 ``fallback``, ``training``, ``reset_v``, ``reset_a``, ``reset_l``,
 ``islands``, ``overflow``, ``formats``, ``lanes3_down`` (the checks of
 ``lanes3`` and ``down`` in one run), ``axi_lowest_rate`` (the checks of
-``axi`` and of the lowest rate) and ``rules``. ``rules`` runs the thirteen checks
+``axi`` and of the lowest rate) and ``rules``. ``rules`` runs the fifteen checks
 below one after the other, each from its own power-up, and prints
 ``RULE name: PASS`` or ``RULE name: FAIL n errors`` for each. Each can also
 run alone as ``+test=name``.
@@ -277,7 +277,7 @@ run alone as ``+test=name``.
      - ``lclk_rst_n`` asserted while a pattern word, or a rate word, is in
        the lane registers; the cut word never shows, every output is 0 in
        reset, and ``phy_rate`` moves once, to 4x12, inside the reset
-     - pass in ``rules``; fails run alone (below)
+     - pass, in ``rules`` and run alone
    * - ``long_flush``
      - ``vclk_rst_n`` held for 4 us at 4x12 with video running; no data
        character from 30 ns after assertion to release, one SRL, the first
@@ -304,40 +304,81 @@ run alone as ``+test=name``.
        of 40 or 1 valid cycles, each followed by a whole line; every
        character and the character count checked, ``PIXELS_DROPPED`` 0
      - pass
+   * - ``short_lines``
+     - three trains of DE runs at 30 bpp at 4x12 from an empty FIFO, one
+       valid cycle a ``vclk`` cycle: runs of 100, 100, 1024 and 1024 pixels
+       at ``H_ACTIVE`` 1024 with 8 low cycles before each; ten runs of 10 and
+       two of 256 at ``H_ACTIVE`` 256; thirty runs of 1 to 3 pixels with 1 or
+       2 low cycles and four of 64 at ``H_ACTIVE`` 64. Each train writes at
+       most 7744 characters, so the FIFO keeps room even with the link
+       reading nothing. Every line on the link in order (header fields, the
+       zero bits after each short run, the character count),
+       ``PIXELS_DROPPED`` 0, ``LINES_ADJUSTED`` equal to the short runs, no
+       ``VIDEO_DROP``
+     - pass
+   * - ``rate_reset``
+     - the steps from 4x8 to 4x6 (``lclk`` kept on ``lclk_hi``) and from 3x6
+       to 3x3; the time from the status word to the change of ``phy_rate``
+       is first measured without a reset (21.41 and 32.66 ns), then
+       ``lclk_rst_n`` is held low for 40 ns from offsets of -11.25 to
+       +3.38 ns around that time in 0.25 ns steps (59 trials each). The lanes
+       and enables are 0 from the reset's first edge; where the reset comes
+       first, ``phy_rate`` never shows the new rate and moves once, to 4x12,
+       on an ``lclk_lo`` edge; trials on both sides of the change must occur
+     - pass; 45 and 46 trials before the change, 14 and 13 after
 
 The results are from ``signoff run signoff/frl_tx.toml --only
-lock,design,bench`` on the release 1.4 source, in which all 19 bench items
-passed. On the source without ``eco/repairs/rtl.patch`` the first six rules
+lock,design,bench`` on the release source (commit 1334e86), in which all 19
+bench items passed. On release 1.4's source (without
+``eco/repairs_1_5/rtl.patch``) ``short_lines`` fails on every train (the
+first 1024-pixel line of the first train missing, ``PIXELS_DROPPED`` 1024)
+and ``rate_reset`` fails in 9 of 59 trials of each sweep, one ``lclk`` cycle
+of offsets, where ``phy_rate`` shows the cut rate for about 15 ns; the
+other thirteen rules pass there. On the source without
+``eco/repairs/rtl.patch`` the first six rules
 fail (16, 3, 20, 8, 4 and 9 errors), and so do ``word_align``,
 ``reset_word``, ``long_flush``, ``park_relock`` and ``stop_patterns``;
 ``timeout_restart`` passes there, since the hang it guards against needs
 PARK's relock wait, and it fails on a copy of the repaired controller
 without the relock time-out clause.
 
-The mutation check on the release 1.4 source catches 27 of 30 mutants in
-the general draw and 20 of 20 in the control draw. Its survivors are the
-three described above, in the same places: the write gate's clock of one
-macro, ``lane_on`` held high (no port shows a lane's clock, and a lane that
-is off is reset to its seed before it is used again), and bit 1 of
-``line_words`` inverted at the register output. ``short_runs`` passes with
-each of them on; a scratch copy in which the count is wrong where the header
-write reads it fails ``short_runs`` and 11 of the 12 runs.
+Known limits of the two newest rules. ``short_lines`` runs at 30 bpp with
+one valid cycle every ``vclk`` cycle only, and starts from an empty FIFO
+long after the power-up reset; no rule runs short DE runs within the 128
+``vclk`` cycles after a reset or flush, in which the FIFO's room is still
+growing (interface specification, Video stream). ``rate_reset`` sweeps in
+0.25 ns steps and labels its offsets to within 0.1 ns, because the status
+word is aligned to ``lclk`` only inside a window. In the sweep from 3x6 the
+check that the lanes are 0 from the reset's first edge takes the first rise
+of either PHY clock, since the bench cannot see when PARK has moved
+``lclk``; the sweep from 4x8 requires ``lclk_hi``. A reset during a relock
+is not run, because the specification forbids it. The checks that a trial
+found the lanes already 0 when the reset fell and that both kinds of trial
+occur have not been seen to fail.
 
-``reset_word`` run alone fails on the release 1.4 source (a listed miss).
-When ``lclk_rst_n`` falls in the last ``lclk`` cycle before a rate word's
-first characters, ``phy_rate`` takes that rate at the first edge of the
-reset, where the lanes are already 0, and takes 4x12 one edge later. The
-rate register sees the lclk reset through a register, so that an assertion
-between edges cannot split its bits, and the lanes see it at once. In run
-``rules`` the rule's trials do not fall in that cycle.
+The mutation check on the release source (``make bench`` at 1334e86)
+catches 28 of 30 mutants in the general draw
+and 20 of 20 in the control draw, and coverage reaches 99.7% of lines (1155
+of 1158) and 99.1% of branches (635 of 641). Its two survivors are two of
+the three described above, in the same places: the write gate's clock of
+one macro (mutant 4) and bit 1 of ``line_words`` inverted at the register
+output (mutant 26). ``short_runs`` and ``short_lines`` pass with each of
+them on; a scratch copy in which the count is wrong where the header write
+reads it fails ``short_runs`` and 11 of the 12 runs. On the release 1.4
+source the draw had a third survivor, ``lane_on`` held high (no port shows a
+lane's clock, and a lane that is off is reset to its seed before it is used
+again); the draw of the release source does not hold that mutant.
 
 A second top, ``frl_tx_pack_tb``, holds one ``frl_tx`` at ``PACK_WIDTH``
 128 or 192 (``FRL_TB_PACK_WIDTH``) and runs ``pack_width``: three lines of
 20 pixels at 24 bpp must give 144 video characters with header characters 4
 to 15 at 0, and lines of 37 pixels at 30 bpp, 100 at 36 bpp and 1024 at
 30 bpp follow, each checked by the sink against the line format, with
-``VIDEO_COUNT`` at 0 at the end. ``make eco-bench-pack`` runs it at both
-widths in CI; on the source without its repairs it fails at 128. Sign-off's
+``VIDEO_COUNT`` at 0 at the end, and then the three trains of
+``short_lines``. ``make eco-bench-pack`` runs it at both widths in CI. On
+the source without ``eco/repairs`` it fails at 128; on release 1.4's source
+it fails at 128 on all three trains and at 192 on the train at ``H_ACTIVE``
+64. Sign-off's
 bench check runs only the main top at 256, and its mutants check cannot
 build a top that sets ``PACK_WIDTH``, so the mutants and coverage figures
 are those of the main top.
