@@ -274,9 +274,11 @@ run alone as ``+test=name``.
        the edge of their word's first characters
      - pass
    * - ``reset_word``
-     - ``lclk_rst_n`` asserted while a pattern word, or a rate word, is in
-       the lane registers; the cut word never shows, every output is 0 in
-       reset, and ``phy_rate`` moves once, to 4x12, inside the reset
+     - ``lclk_rst_n`` asserted while a pattern and FFE word is in the lane
+       registers at 4x10, and once in TRAIN at 4x10 with no word; the cut
+       word never shows, every output is 0 in reset, and ``phy_rate`` moves
+       once, to 4x12, inside the reset. Rate words cut by a reset are the
+       subject of ``rate_reset``
      - pass, in ``rules`` and run alone
    * - ``long_flush``
      - ``vclk_rst_n`` held for 4 us at 4x12 with video running; no data
@@ -317,24 +319,30 @@ run alone as ``+test=name``.
        ``VIDEO_DROP``
      - pass
    * - ``rate_reset``
-     - the steps from 4x8 to 4x6 (``lclk`` kept on ``lclk_hi``) and from 3x6
-       to 3x3; the time from the status word to the change of ``phy_rate``
-       is first measured without a reset (21.41 and 32.66 ns), then
-       ``lclk_rst_n`` is held low for 40 ns from offsets of -11.25 to
-       +3.38 ns around that time in 0.25 ns steps (59 trials each). The lanes
-       and enables are 0 from the reset's first edge; where the reset comes
-       first, ``phy_rate`` never shows the new rate and moves once, to 4x12,
-       on an ``lclk_lo`` edge; trials on both sides of the change must occur
-     - pass; 45 and 46 trials before the change, 14 and 13 after
+     - three steps: from 4x8 to 4x6 and from 3x6 to 3x3 (``lclk`` on
+       ``lclk_hi`` for the new rate) and from 4x12 to 4x10 (``lclk`` on
+       ``lclk_lo``). The time from the status word to the change of
+       ``phy_rate`` is first measured without a reset (21.41, 32.66 and
+       34.91 to 34.98 ns), then ``lclk_rst_n`` is held low for 40 ns from
+       offsets that cover five cycles before the change and two after, in
+       0.25 ns steps (59, 59 and 79 trials). The lanes and enables are 0 from
+       the reset's first edge. Where the reset comes first, ``phy_rate`` never
+       shows the new rate and moves at most once, to 4x12, on an ``lclk_lo``
+       edge; where the word was out first, it moves once more, to 4x12, on an
+       ``lclk_lo`` edge, and the change lies within 0.1 ns of the measured
+       time. Trials on both sides of the change must occur
+     - pass; in ``rules`` 45, 46 and 60 trials before the change
 
 The results are from ``signoff run signoff/frl_tx.toml --only
-lock,design,bench`` on the release source (commit 1334e86), in which all 19
+lock,design,bench`` on the release source, in which all 19
 bench items passed. On release 1.4's source (without
 ``eco/repairs_1_5/rtl.patch``) ``short_lines`` fails on every train (the
 first 1024-pixel line of the first train missing, ``PIXELS_DROPPED`` 1024)
-and ``rate_reset`` fails in 9 of 59 trials of each sweep, one ``lclk`` cycle
-of offsets, where ``phy_rate`` shows the cut rate for about 15 ns; the
-other thirteen rules pass there. On the source without
+and ``rate_reset`` fails in each sweep: in 8 to 10 trials of the sweeps on
+``lclk_hi`` (one 2.25 ns cycle of offsets, ``phy_rate`` showing the cut rate
+for about 15 ns) and in 12 of the sweep onto ``lclk_lo`` (offsets -2.75 to
+0 ns, one 3 ns cycle, 4x10 shown for 3 ns); the other thirteen rules pass
+there. On the source without
 ``eco/repairs/rtl.patch`` the first six rules
 fail (16, 3, 20, 8, 4 and 9 errors), and so do ``word_align``,
 ``reset_word``, ``long_flush``, ``park_relock`` and ``stop_patterns``;
@@ -348,13 +356,19 @@ long after the power-up reset; no rule runs short DE runs within the 128
 ``vclk`` cycles after a reset or flush, in which the FIFO's room is still
 growing (interface specification, Video stream). ``rate_reset`` sweeps in
 0.25 ns steps and labels its offsets to within 0.1 ns, because the status
-word is aligned to ``lclk`` only inside a window. In the sweep from 3x6 the
-check that the lanes are 0 from the reset's first edge takes the first rise
-of either PHY clock, since the bench cannot see when PARK has moved
-``lclk``; the sweep from 4x8 requires ``lclk_hi``. A reset during a relock
+word is aligned to ``lclk`` only inside a window. In the sweeps from 3x6
+and 4x12 the check that the lanes are 0 from the reset's first edge takes
+the first rise of either PHY clock, since the bench cannot see when PARK has
+moved ``lclk``; the sweep from 4x8 requires ``lclk_hi``. A reset during a relock
 is not run, because the specification forbids it. The checks that a trial
 found the lanes already 0 when the reset fell and that both kinds of trial
-occur have not been seen to fail.
+occur have not been seen to fail. On the release source nothing checks where
+the trials whose reset comes first lie against the change; the base's
+failures, about one ``lclk`` cycle of offsets in each sweep, are the evidence that
+they line up. The status word's alignment windows rest on one exploratory
+run and the results on release 1.4's source. At 4x12 the rate before the
+step and after the restart are the same, so the sweep onto ``lclk_lo``
+cannot see when the restart loads 4x12. Every run uses one seed.
 
 The mutation check on the release source (``make bench`` at 1334e86)
 catches 28 of 30 mutants in the general draw

@@ -1,6 +1,6 @@
 diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 --- a/tb/frl_tb_faults.svh	2026-12-25 05:51:11.591859899 +0000
-+++ b/tb/frl_tb_faults.svh	2026-12-25 06:17:45.252522619 +0000
++++ b/tb/frl_tb_faults.svh	2026-12-25 08:24:31.548096323 +0000
 @@ -300,7 +300,7 @@
  
    task automatic test_pack_width();
@@ -20,7 +20,82 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
      note($sformatf("PACK_WIDTH %0d: %0d lines sent, %0d received, %0d errors", BENCH_PACK_WIDTH, lines_expected,
                     lines_received, error_count - errors_before));
    endtask
-@@ -1329,6 +1332,433 @@
+@@ -829,6 +832,8 @@
+   endtask
+ 
+   // LCLK RESET WITH A WORD IN THE LANES
++  // A pattern and FFE word cut by an lclk reset at 4x10, and a reset alone in
++  // TRAIN at 4x10. A rate word cut by the reset is swept in rule rate_reset.
+   // Checks a trace that spans an lclk reset. The word cut by the reset must
+   // never show, the outputs are 0 from the first edge of the reset, and
+   // phy_rate moves once, from the rate before to 4x12.
+@@ -904,51 +909,6 @@
+     expect_register(REG_LANES, 32'h00FF_FFFF, 32'h0, {what, ": patterns and FFE levels after the restart"});
+   endtask
+ 
+-  // A step from 4x12: PARK moves lclk to lclk_lo and takes the rate as soon
+-  // as the switch reports lclk_lo, so the rate word reaches the lane
+-  // registers a few ns after STATUS first shows ON_LO and leaves them 15 ns
+-  // later. The reset is asserted offset_ns after that read. The PHY keeps
+-  // phy_ready high through a change to 4x10, so a word that is already out
+-  // when the reset comes leaves no relock behind; such a trial is only noted.
+-  int rate_trials_late;
+-
+-  task automatic reset_word_rate(input real offset_ns);
+-    string what;
+-    logic [31:0] value;
+-    real start;
+-    int moved;
+-    what = $sformatf("lclk reset %0.1f ns after STATUS showed ON_LO in the step from 4x12", offset_ns);
+-    scdc_send(16'h3333);
+-    wait_ns(200.0);
+-    phy_ignore_next = 1;
+-    sink_expect_start = START_SR;
+-    scdc_send(16'h000F);
+-    wait (phy_lane0 == {2'b00, CODE_GAP});
+-    trace_start();
+-    start = now_ns();
+-    value = 32'h0;
+-    while (!value[7] && now_ns() - start < 2000.0)
+-      axi_read(REG_STATUS, value);
+-    if (!value[7] || phy_rate != 3'd0) begin
+-      fail($sformatf("%s: STATUS %08h, phy_rate %0d, 2 us after the step", what, value, phy_rate));
+-      return;
+-    end
+-    wait_ns(offset_ns);
+-    note($sformatf("%s: asserted at %0.3f ns", what, now_ns()));
+-    pulse_lclk_reset();
+-    trace_on = 0;
+-    moved = -1;
+-    for (int i = 0; i < trace.size() && moved < 0; i++)
+-      if (trace[i].rate == 3'd1 && trace[i].enable != 4'h0)
+-        moved = i;
+-    if (moved >= 0) begin
+-      note($sformatf("%s: the rate word was out before the reset, at %s", what, trace_text(moved)));
+-      rate_trials_late++;
+-    end else
+-      reset_trace_check(what, 3'd0, 0);
+-    phy_ignore_next = 0;
+-  endtask
+-
+   task automatic test_reset_word();
+     watchdog_ns = now_ns() + 40000.0;
+     power_up();
+@@ -967,13 +927,6 @@
+     pulse_lclk_reset();
+     trace_on = 0;
+     reset_trace_check("lclk reset in TRAIN at 4x10", 3'd1, 1);
+-
+-    // the rate word of a step cut at offsets that cover its lane registers
+-    rate_trials_late = 0;
+-    for (int i = 0; i <= 13; i++)
+-      reset_word_rate(2.0 * real'(i));
+-    if (rate_trials_late > 7)
+-      fail($sformatf("%0d of 14 resets came after the rate word was out", rate_trials_late));
+   endtask
+ 
+   // LONG FLUSH
+@@ -1329,6 +1282,484 @@
        short_run_group(run_groups[g][0], run_groups[g][1]);
    endtask
  
@@ -176,7 +251,8 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +  // rate word is on its way to phy_rate. The word must reach no PHY output:
 +  // phy_rate keeps the old rate until the restart loads 4x12 on an lclk_lo
 +  // edge, and the lanes and their enables are 0 from the first lclk edge of
-+  // the reset. The cut_* watchers record from the status word on.
++  // the reset. From 4x12 the old rate is 4x12 already, so phy_rate must not
++  // move at all. The cut_* watchers record from the status word on.
 +  bit cut_watch_on;
 +  longint cut_reset_ps;
 +  longint cut_hi_first_ps;     // first lclk_hi and lclk_lo rises after the reset falls
@@ -214,6 +290,16 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +        && {phy_lane0, phy_lane1, phy_lane2, phy_lane3} == '0)
 +      cut_zero_ps = now_ps();
 +
++  // PARK puts lclk on the source that the next rate does not use, and the
++  // rate change is launched by that source.
++  function automatic bit park_on_hi(int rate);
++    return !rate_on_hi(rate + 1);
++  endfunction
++
++  function automatic bit park_moves(int rate);
++    return rate_on_hi(rate) != park_on_hi(rate);
++  endfunction
++
 +  function automatic void cut_watch_start();
 +    cut_rates.delete();
 +    cut_rate_ps.delete();
@@ -224,13 +310,15 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +    cut_watch_on = 1;
 +  endfunction
 +
-+  // Sends a status word at an aclk edge that comes 1.0 to 1.1 ns after an
-+  // lclk_hi rise and, with with_lo, also 1.0 to 1.2 ns after an lclk_lo
-+  // rise. The word then crosses to lclk at the same phase in every trial, so
-+  // the edge at which its rate reaches phy_rate repeats. Both phases repeat
-+  // only every 2250 aclk cycles, and for some offsets between the two PHY
-+  // clocks never together, so found is 0 when no edge in that span fits.
-+  task automatic aligned_word(input logic [15:0] word, input bit with_lo, output bit found, output longint sent_ps);
++  // Sends a status word at an aclk edge that comes hi_from_ps to hi_to_ps
++  // after an lclk_hi rise and, unless lo_to_ps is 0, also lo_from_ps to
++  // lo_to_ps after an lclk_lo rise. The word then crosses to lclk at the
++  // same phase in every trial, so the edge at which its rate reaches
++  // phy_rate repeats. Both phases repeat only every 2250 aclk cycles, and
++  // for some offsets between the two PHY clocks never together, so found is
++  // 0 when no edge in that span fits.
++  task automatic aligned_word(input logic [15:0] word, input int hi_from_ps, input int hi_to_ps, input int lo_from_ps,
++                              input int lo_to_ps, output bit found, output longint sent_ps);
 +    longint first_ps;
 +    longint edge_ps;
 +    int wait_edges;
@@ -240,10 +328,10 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +    wait_edges = -1;
 +    for (int j = 0; j < 2250 && wait_edges < 0; j++) begin
 +      edge_ps = first_ps + longint'(j) * 4 * vclk_half_ps;
-+      if ((edge_ps - longint'(hi_rise_time / 1ps)) % (2 * hi_half_ps) >= 1000
-+          && (edge_ps - longint'(hi_rise_time / 1ps)) % (2 * hi_half_ps) < 1100
-+          && (!with_lo || ((edge_ps - longint'(lo_rise_time / 1ps)) % (2 * lo_half_ps) >= 1000
-+                           && (edge_ps - longint'(lo_rise_time / 1ps)) % (2 * lo_half_ps) < 1200)))
++      if ((edge_ps - longint'(hi_rise_time / 1ps)) % (2 * hi_half_ps) >= hi_from_ps
++          && (edge_ps - longint'(hi_rise_time / 1ps)) % (2 * hi_half_ps) < hi_to_ps
++          && (lo_to_ps == 0 || ((edge_ps - longint'(lo_rise_time / 1ps)) % (2 * lo_half_ps) >= lo_from_ps
++                                && (edge_ps - longint'(lo_rise_time / 1ps)) % (2 * lo_half_ps) < lo_to_ps)))
 +        wait_edges = j;
 +    end
 +    found = wait_edges >= 0 && !hi_relock && !lo_relock;
@@ -267,13 +355,27 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +
 +  // Sends the aligned 0xF word from TRAIN at the rate. An lclk reset draws
 +  // new offsets between the PHY clocks when no aclk edge fits, which at 3x6
-+  // happens for about 60% of them.
++  // happens for about 60% of them. A restart at 4x12 leaves phy_rate and
++  // both clocks alone, so there the link first steps to 4x10 and the restart
++  // relocks lclk_hi.
 +  task automatic cut_word(input int rate, output longint sent_ps);
 +    bit found;
++
++    // A word that comes soon after the restart's entry to TRAIN can start its
++    // step a cycle later, away from the baseline.
++    wait_ns(300.0);
 +    for (int tries = 0; tries < 50; tries++) begin
-+      aligned_word(16'h000F, rate_on_hi(rate) ? 1'b0 : 1'b1, found, sent_ps);
++      // From 4x12 the lclk_hi phase of the word also decides which lclk_lo
++      // edge takes the rate. It changes over near 0.3 and 1.15 ns after an
++      // lclk_hi rise, so the word keeps 300 ps clear of both.
++      if (rate == 0)
++        aligned_word(16'h000F, 600, 800, 1000, 1100, found, sent_ps);
++      else
++        aligned_word(16'h000F, 1000, 1100, 1000, park_moves(rate) ? 1200 : 0, found, sent_ps);
 +      if (found)
 +        return;
++      if (rate == 0)
++        step_in_train(0, 16'h000F);
 +      pulse_lclk_reset();
 +      cut_reach_rate(rate);
 +    end
@@ -362,18 +464,26 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +
 +    if (lanes_at_reset == '0)
 +      fail($sformatf("%s: lanes already 0 when the reset fell", what));
-+    // In the step from 3x6 the reset can fall before or after PARK moves
-+    // lclk to lclk_hi, so the first rise of either source is taken there.
++    // In a step from 4x12 or 3x6 the reset can fall before or after PARK
++    // moves lclk, so the first rise of either source is taken there.
 +    if (cut_zero_ps < 0)
 +      fail($sformatf("%s: lanes and enables never all 0 in the reset", what));
-+    else if (cut_zero_ps != cut_hi_first_ps && (rate_on_hi(rate) || cut_zero_ps != cut_lo_first_ps))
++    else if (cut_zero_ps != (park_on_hi(rate) ? cut_hi_first_ps : cut_lo_first_ps)
++             && (!park_moves(rate) || cut_zero_ps != (park_on_hi(rate) ? cut_lo_first_ps : cut_hi_first_ps)))
 +      fail($sformatf("%s: lanes and enables 0 only %0.3f ns after the reset fell, first lclk_hi rise %0.3f ns, first lclk_lo rise %0.3f ns",
 +                     what, real'(cut_zero_ps - cut_reset_ps) / 1000.0, real'(cut_hi_first_ps - cut_reset_ps) / 1000.0,
 +                     real'(cut_lo_first_ps - cut_reset_ps) / 1000.0));
 +
++    // a word out before the reset stays until the restart loads 4x12
 +    if (rate_at_reset == 3'(rate + 1)) begin
 +      late = 1;
 +      late_change_ps = (cut_rate_ps.size() > 0) ? cut_rate_ps[0] - sent_ps : -1;
++      if (cut_rates.size() != 2 || cut_rates[1] != 3'd0)
++        fail($sformatf("%s: the rate word was out before the reset, then phy_rate moved %0d times, expected once to 4x12",
++                       what, cut_rates.size() - 1));
++      else if (!cut_rate_on_lo[1])
++        fail($sformatf("%s: the rate word was out before the reset, then phy_rate moved to 4x12 %0.3f ns after the reset fell, not on an lclk_lo edge",
++                       what, real'(cut_rate_ps[1] - cut_reset_ps) / 1000.0));
 +      return;
 +    end
 +    if (rate_at_reset != 3'(rate)) begin
@@ -387,7 +497,11 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +                       (i + 1 < cut_rates.size()) ? real'(cut_rate_ps[i + 1] - cut_rate_ps[i]) / 1000.0 : -1.0));
 +        return;
 +      end
-+    if (cut_rates.size() != 1 || cut_rates[0] != 3'd0)
++    if (rate == 0) begin
++      if (cut_rates.size() != 0)
++        fail($sformatf("%s: phy_rate moved %0d times, to %0d first, expected to stay at 4x12", what, cut_rates.size(),
++                       cut_rates[0]));
++    end else if (cut_rates.size() != 1 || cut_rates[0] != 3'd0)
 +      fail($sformatf("%s: phy_rate moved %0d times, to %0d first, expected once from %s to 4x12", what,
 +                     cut_rates.size(), (cut_rates.size() > 0) ? cut_rates[0] : 3'(rate), rate_name(rate)));
 +    else if (!cut_rate_on_lo[0])
@@ -396,7 +510,8 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +  endtask
 +
 +  // Sweeps the reset in 0.25 ns steps from five lclk periods before the
-+  // baseline's phy_rate change to one and a half after it.
++  // baseline's phy_rate change to one and a half after it. The lclk period
++  // is that of the source PARK puts lclk on.
 +  task automatic cut_sweep(input int rate);
 +    longint change_ps;
 +    longint period_ps;
@@ -405,19 +520,25 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +    int early;
 +    int late;
 +    int trials;
++    int failed;
++    int errors_before;
 +    bit is_late;
 +    cut_reach_rate(rate);
 +    cut_baseline(rate, change_ps);
 +    if (change_ps < 0)
 +      return;
-+    period_ps = 2 * hi_half_ps;
++    period_ps = park_on_hi(rate) ? 2 * hi_half_ps : 2 * lo_half_ps;
 +    early = 0;
 +    late = 0;
 +    trials = 0;
++    failed = 0;
 +    drift_ps = 0;
 +    for (longint offset_ps = -5 * period_ps; offset_ps <= 3 * period_ps / 2; offset_ps += 250) begin
++      errors_before = error_count;
 +      cut_trial(rate, change_ps, offset_ps, is_late, late_change_ps);
 +      trials++;
++      if (error_count > errors_before)
++        failed++;
 +      if (is_late) begin
 +        late++;
 +        if (late_change_ps - change_ps > drift_ps || change_ps - late_change_ps > drift_ps)
@@ -426,9 +547,10 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +        early++;
 +      cut_reach_rate(rate);
 +    end
-+    note($sformatf("step from %s: phy_rate moved %0.3f ns after the status word without a reset; %0d resets from %0.2f to %0.2f ns around that edge (lclk period %0.2f ns), %0d before the word was out, %0d after, late edges within %0.3f ns of the baseline",
++    note($sformatf("step from %s: phy_rate moved %0.3f ns after the status word without a reset; %0d resets from %0.2f to %0.2f ns around that edge (%s period %0.2f ns), %0d before the word was out, %0d after, late edges within %0.3f ns of the baseline, %0d trials failed",
 +                   rate_name(rate), real'(change_ps) / 1000.0, trials, -5.0 * real'(period_ps) / 1000.0,
-+                   1.5 * real'(period_ps) / 1000.0, real'(period_ps) / 1000.0, early, late, real'(drift_ps) / 1000.0));
++                   1.5 * real'(period_ps) / 1000.0, park_on_hi(rate) ? "lclk_hi" : "lclk_lo", real'(period_ps) / 1000.0,
++                   early, late, real'(drift_ps) / 1000.0, failed));
 +    if (early == 0 || late == 0)
 +      fail($sformatf("step from %s: %0d trials before the rate word was out and %0d after, the sweep needs both",
 +                     rate_name(rate), early, late));
@@ -438,7 +560,7 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +  endtask
 +
 +  task automatic test_rate_reset();
-+    watchdog_ns = now_ns() + 600000.0;
++    watchdog_ns = now_ns() + 1200000.0;
 +    power_up();
 +    axi_write(REG_CTRL, CTRL_ON);
 +    expect_controller(STATE_TRAIN, 0, 3000.0);
@@ -449,12 +571,16 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +
 +    // 3x6 to 3x3: PARK moves lclk to lclk_hi
 +    cut_sweep(4);
++    pulse_lclk_reset();
++
++    // 4x12 to 4x10: PARK moves lclk to lclk_lo
++    cut_sweep(0);
 +  endtask
 +
    // COMBINED RUN
    // Clears what a run leaves behind when the next one in the same simulation
    // starts with its own power-up reset.
-@@ -1423,4 +1853,14 @@
+@@ -1423,4 +1854,14 @@
      errors_before = error_count;
      test_short_runs();
      rule_verdict("short_runs", errors_before);
@@ -464,7 +590,7 @@ diff -ruN base/tb/frl_tb_faults.svh src/tb/frl_tb_faults.svh
 +    test_short_lines();
 +    rule_verdict("short_lines", errors_before);
 +
-+    fresh_start(600000.0);
++    fresh_start(1200000.0);
 +    errors_before = error_count;
 +    test_rate_reset();
 +    rule_verdict("rate_reset", errors_before);
