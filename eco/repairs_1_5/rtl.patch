@@ -63,7 +63,7 @@ diff -ruN base/rtl/frl_link_regs.v new/rtl/frl_link_regs.v
      genvar lane;
 diff -ruN base/rtl/frl_packer.v new/rtl/frl_packer.v
 --- a/rtl/frl_packer.v	2026-12-25 05:53:34.528414734 +0000
-+++ b/rtl/frl_packer.v	2026-12-25 06:00:53.515999341 +0000
++++ b/rtl/frl_packer.v	2026-12-25 09:00:45.729195298 +0000
 @@ -18,11 +18,9 @@
      input      [11:0]           wr_room,
      output reg                  wr_valid,
@@ -146,7 +146,17 @@ diff -ruN base/rtl/frl_packer.v new/rtl/frl_packer.v
  
      wire [PACK_WIDTH-1:0] keep_mask = {PACK_WIDTH{~(shift_complete | shift_start)}};
      wire [PACK_WIDTH-1:0] wrap_part = {{(PACK_WIDTH-48){1'b0}}, rotated_next};
-@@ -484,8 +471,6 @@
+@@ -469,7 +456,8 @@
+     wire [PACK_WIDTH-1:0] pixel_word = accumulator | rotated_current;
+     wire [63:0]           header_low = {header_line, 10'd0, line_format, 1'b0, header_flags, header_blank, 3'd0, header_h_active};
+     wire [PACK_WIDTH-1:0] header_word = {{(PACK_WIDTH-64){1'b0}}, header_low};
+-    wire [PACK_WIDTH-1:0] word_next = slot_taken ? (shift_start ? header_word : pixel_word) : {PACK_WIDTH{1'b0}};
++    wire                  word_taken = slot_taken & load;
++    wire [PACK_WIDTH-1:0] word_next = word_taken ? (shift_start ? header_word : pixel_word) : {PACK_WIDTH{1'b0}};
+ 
+     always @(posedge clk) begin
+         accumulator <= (accumulator & keep_mask) | new_bits | wrap_part;
+@@ -484,8 +472,6 @@
              flush_pending <= 1'b0;
              words_left <= {OWED_BITS{1'b0}};
              slot_taken <= 1'b0;
@@ -155,7 +165,7 @@ diff -ruN base/rtl/frl_packer.v new/rtl/frl_packer.v
          end else begin
              if (shift_kept) begin
                  if (shift_complete) begin
-@@ -525,14 +510,6 @@
+@@ -525,24 +511,18 @@
              end else if (data_write) begin
                  words_left <= words_left - line_step;
              end
@@ -170,7 +180,21 @@ diff -ruN base/rtl/frl_packer.v new/rtl/frl_packer.v
          end
      end
  
-@@ -554,12 +531,10 @@
+     // OUTPUT WORD
+-    // The word register is clocked only when a word is written.
++    // The word register is clocked when a word is written, and again in the
++    // cycle after to return to zero, and in reset. wr_data is then zero in
++    // every cycle without a write, which the FIFO's clearing writes take.
+     wire word_clk;
+ 
+     frl_clock_gate u_word_gate (
+         .clk      (clk),
+-        .enable   (load),
++        .enable   (load | wr_valid | ~line_rst_n),
+         .test_mode(test_mode),
+         .gclk     (word_clk)
+     );
+@@ -554,12 +534,10 @@
      always @(posedge clk) begin
          if (!line_rst_n) begin
              wr_valid <= 1'b0;
@@ -183,7 +207,7 @@ diff -ruN base/rtl/frl_packer.v new/rtl/frl_packer.v
              wr_size <= write_size;
              wr_open <= open_now;
          end
-@@ -567,7 +542,6 @@
+@@ -567,7 +545,6 @@
  
      // the FIFO takes the owed count with wr_open
      assign wr_owed = words_left[11:0];
@@ -232,7 +256,7 @@ diff -ruN base/rtl/frl_tx.v new/rtl/frl_tx.v
          .rclk     (lclk),
 diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 --- a/rtl/frl_video_fifo.v	2026-12-25 05:53:34.529191388 +0000
-+++ b/rtl/frl_video_fifo.v	2026-12-25 06:38:46.344285529 +0000
++++ b/rtl/frl_video_fifo.v	2026-12-25 09:01:12.935570101 +0000
 @@ -6,11 +6,9 @@
      input                   wrst_n,
      input                   wr_valid,
@@ -245,7 +269,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
      output reg              wr_space,
      output reg [11:0]       wr_room,
      input                   rclk,
-@@ -36,52 +34,87 @@
+@@ -36,52 +34,113 @@
      localparam UNIT_BITS  = 11 - UNIT_SHIFT;
      localparam CAPACITY   = BY_SLICE ? 2048 : 2048 / SLICES;
  
@@ -262,7 +286,6 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 +    // four, each at most a 256-bit unit, except a last data word at 192 bits
 +    // (6 slices).
 +    localparam        MARGIN       = BY_SLICE ? 20 : 4 * LINK_WORDS;
-+    localparam [11:0] SPACE_MARGIN = MARGIN[11:0];
 +    localparam [10:0] SLICE_STEP   = SLICES[10:0];
  
      // WRITE POINTERS
@@ -271,6 +294,18 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 -    // hole_pointer. The count that crosses stops at the hole until it is
 -    // filled and then climbs one unit a cycle, so the Gray code never changes
 -    // by more than one bit.
+-    reg  [10:0] write_count;
+-    reg  [10:0] hole_pointer;
+-    reg  [10:0] cross_count;
+-    reg  [10:0] write_gray;
+-
+-    wire        line_write     = wr_valid & ~wr_gap;
+-    wire [10:0] write_step     = (LINK_WORDS > 1 || BY_SLICE) ? {6'd0, wr_size} : 11'd1;
+-    wire [10:0] line_base      = write_count + (line_write ? write_step : 11'd0);
+-    wire [10:0] write_position = wr_gap ? hole_pointer : write_count;
+-    wire [10:0] slice_pointer  = BY_SLICE ? write_position : write_position * SLICE_STEP;
+-    wire [10:0] cross_limit    = wr_hole ? hole_pointer : write_count;
+-    wire [4:0]  write_slices   = BY_SLICE ? wr_size : (LINK_WORDS > 1) ? {wr_size[3:0], 1'b0} : 5'd4;
 +    // Line words go to write_count. Each unit is cleared to zero at
 +    // clear_count once it has been read, up to a row of 16 slices in a cycle
 +    // without a packer write, and only cleared space is offered as room. A
@@ -278,57 +313,80 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 +    // them, so a hole needs no writes, any number of holes can be open, and
 +    // the crossing never waits for one. The count that crosses climbs one
 +    // unit a cycle, so the Gray code never changes by more than one bit.
-+    localparam ROW_LOG   = BY_SLICE ? 4 : (LINK_WORDS > 1) ? 3 : 2;
-+    localparam [11:0] ROW_STEP  = 12'd1 << ROW_LOG;
-+    localparam [11:0] CLEAR_TOP   = CAPACITY[11:0];
-+    localparam [12:0] ROOM_OFFSET = MARGIN[12:0] - 13'd1;
++    localparam ROW_LOG    = BY_SLICE ? 4 : (LINK_WORDS > 1) ? 3 : 2;
++    localparam COUNT_BITS = BY_SLICE ? 12 : (LINK_WORDS > 1) ? 11 : 10;
++    localparam [4:0]            ROW_STEP    = 5'd1 << ROW_LOG;
++    localparam [COUNT_BITS-1:0] CLEAR_TOP   = CAPACITY[COUNT_BITS-1:0];
++    localparam [COUNT_BITS:0]   ROOM_OFFSET = MARGIN[COUNT_BITS:0] - 1;
 +
-     reg  [10:0] write_count;
--    reg  [10:0] hole_pointer;
-+    reg  [10:0] clear_count;
-+    reg  [11:0] cleared;          // cleared space ahead of write_count
-+    reg  [11:0] clear_room;       // read space not yet cleared
-+    reg  [10:0] read_count;       // vclk copy, loaded under READ POINTER IN VCLK
-+    reg  [10:0] read_last;
-     reg  [10:0] cross_count;
-     reg  [10:0] write_gray;
- 
--    wire        line_write     = wr_valid & ~wr_gap;
-+    wire        line_write     = wr_valid;
-     wire [10:0] write_step     = (LINK_WORDS > 1 || BY_SLICE) ? {6'd0, wr_size} : 11'd1;
-     wire [10:0] line_base      = write_count + (line_write ? write_step : 11'd0);
--    wire [10:0] write_position = wr_gap ? hole_pointer : write_count;
-+    wire [11:0] row_left       = ROW_STEP - {{(12-ROW_LOG){1'b0}}, clear_count[ROW_LOG-1:0]};
-+    wire        clear_now      = ~wr_valid & (clear_room != 12'd0);
-+    wire        clear_short    = (clear_room[11:5] == 7'd0) && (clear_room[4:0] < row_left[4:0]);
-+    wire [11:0] clear_step     = clear_short ? clear_room : row_left;
-+    wire [11:0] clear_idle     = (clear_room != 12'd0) ? clear_step : 12'd0;
-+    wire [11:0] owed_advance   = wr_open ? {1'b0, wr_owed[10:0]} : 12'd0;
-+    wire [11:0] read_advance   = {1'b0, (read_count - read_last) << UNIT_SHIFT};
++    reg  [10:0]           write_count;
++    reg  [10:0]           clear_count;
++    reg  [COUNT_BITS-1:0] cleared;          // cleared space ahead of write_count
++    reg  [COUNT_BITS-1:0] clear_room;       // read space not yet cleared
++    reg  [10:0]           read_count;       // vclk copy, loaded under READ POINTER IN VCLK
++    reg  [10:0]           cross_count;
++    reg  [10:0]           write_gray;
++
++    wire                  line_write     = wr_valid;
++    wire [10:0]           write_step     = (LINK_WORDS > 1 || BY_SLICE) ? {6'd0, wr_size} : 11'd1;
++    wire [10:0]           line_base      = write_count + (line_write ? write_step : 11'd0);
++    wire [4:0]            row_left       = ROW_STEP - {{(5-ROW_LOG){1'b0}}, clear_count[ROW_LOG-1:0]};
++    wire                  clear_now      = ~wr_valid & (clear_room != {COUNT_BITS{1'b0}});
++    wire                  clear_short    = clear_room < {{(COUNT_BITS-5){1'b0}}, row_left};
++    wire [4:0]            clear_step     = clear_short ? clear_room[4:0] : row_left;
++    wire [4:0]            clear_idle     = (clear_room != {COUNT_BITS{1'b0}}) ? clear_step : 5'd0;
++    wire [COUNT_BITS-1:0] owed_advance   = wr_open ? wr_owed[COUNT_BITS-1:0] : {COUNT_BITS{1'b0}};
++    wire [COUNT_BITS-1:0] idle_step      = {{(COUNT_BITS-5){1'b0}}, clear_idle};
++    wire [COUNT_BITS-1:0] busy_step      = {{(COUNT_BITS-5){1'b0}}, write_step[4:0]};
 +
 +    // wr_valid comes late from the packer, so the counts are summed for a
 +    // cycle with and without a write, and wr_valid picks one.
-+    wire [11:0] cleared_idle   = cleared + clear_idle - owed_advance;
-+    wire [11:0] cleared_busy   = cleared - {1'b0, write_step} - owed_advance;
-+    wire [12:0] room_idle      = {1'b0, cleared} + {1'b0, clear_idle} - {1'b0, owed_advance} - ROOM_OFFSET;
-+    wire [12:0] room_busy      = {1'b0, cleared} - {2'b0, write_step} - {1'b0, owed_advance} - ROOM_OFFSET;
-+    wire [12:0] room_next      = wr_valid ? room_busy : room_idle;
-+    wire [10:0] write_position = clear_now ? clear_count : write_count;
-     wire [10:0] slice_pointer  = BY_SLICE ? write_position : write_position * SLICE_STEP;
--    wire [10:0] cross_limit    = wr_hole ? hole_pointer : write_count;
--    wire [4:0]  write_slices   = BY_SLICE ? wr_size : (LINK_WORDS > 1) ? {wr_size[3:0], 1'b0} : 5'd4;
-+    wire [4:0]  line_slices    = BY_SLICE ? wr_size : (LINK_WORDS > 1) ? {wr_size[3:0], 1'b0} : 5'd4;
-+    wire [4:0]  clear_slices   = BY_SLICE ? clear_step[4:0] : (LINK_WORDS > 1) ? {clear_step[3:0], 1'b0} : {clear_step[2:0], 2'b00};
-+    wire [4:0]  write_slices   = clear_now ? clear_slices : line_slices;
++    wire [COUNT_BITS-1:0] cleared_idle   = cleared + idle_step - owed_advance;
++    wire [COUNT_BITS-1:0] cleared_busy   = cleared - busy_step - owed_advance;
++    wire [COUNT_BITS:0]   room_idle      = {1'b0, cleared} + {1'b0, idle_step} - {1'b0, owed_advance} - ROOM_OFFSET;
++    wire [COUNT_BITS:0]   room_busy      = {1'b0, cleared} - {1'b0, busy_step} - {1'b0, owed_advance} - ROOM_OFFSET;
++    wire [COUNT_BITS:0]   room_next      = wr_valid ? room_busy : room_idle;
++    wire [10:0]           write_position = clear_now ? clear_count : write_count;
++    wire [10:0]           slice_pointer  = BY_SLICE ? write_position : write_position * SLICE_STEP;
++    wire [4:0]            line_slices    = BY_SLICE ? wr_size : (LINK_WORDS > 1) ? {wr_size[3:0], 1'b0} : 5'd4;
++    wire [4:0]            clear_slices   = BY_SLICE ? clear_step : (LINK_WORDS > 1) ? {clear_step[3:0], 1'b0} : {clear_step[2:0], 2'b00};
++    wire [4:0]            write_slices   = clear_now ? clear_slices : line_slices;
++    wire [COUNT_BITS-1:0] clear_room_busy;
++    wire [COUNT_BITS-1:0] clear_room_idle;
++
++    // Below 192 bits the clear count never runs a whole ring ahead of the read
++    // pointer's 11 bits, so the uncleared read space is their difference. At
++    // 192 bits it can (2048 slices), so the space is counted instead.
++    generate
++        if (BY_SLICE) begin : g_room_counted
++            reg  [10:0] read_last;
++            wire [COUNT_BITS-1:0] read_advance = {1'b0, (read_count - read_last) << UNIT_SHIFT};
++
++            always @(posedge wclk) begin
++                if (!wrst_n) begin
++                    read_last <= 11'd0;
++                end else begin
++                    read_last <= read_count;
++                end
++            end
++
++            assign clear_room_busy = clear_room + read_advance;
++            assign clear_room_idle = clear_room - idle_step + read_advance;
++        end else begin : g_room_difference
++            wire [10:0] ahead = clear_count - read_count;
++
++            assign clear_room_busy = CLEAR_TOP - ahead[COUNT_BITS-1:0];
++            assign clear_room_idle = CLEAR_TOP - ahead[COUNT_BITS-1:0] - idle_step;
++        end
++    endgenerate
  
      always @(posedge wclk) begin
          if (!wrst_n) begin
              write_count <= 11'd0;
 -            hole_pointer <= 11'd0;
 +            clear_count <= 11'd0;
-+            cleared <= 12'd0;
++            cleared <= {COUNT_BITS{1'b0}};
 +            clear_room <= CLEAR_TOP;
-+            read_last <= 11'd0;
              cross_count <= 11'd0;
              write_gray <= 11'd0;
          end else begin
@@ -340,7 +398,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 +            end
 +            if (wr_valid) begin
 +                cleared <= cleared_busy;
-+                clear_room <= clear_room + read_advance;
++                clear_room <= clear_room_busy;
              end else begin
 -                if (line_write) begin
 -                    write_count <= write_count + write_step;
@@ -348,18 +406,17 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
 -                if (wr_valid && wr_gap) begin
 -                    hole_pointer <= hole_pointer + write_step;
 -                end
-+                clear_count <= clear_count + clear_idle[10:0];
++                clear_count <= clear_count + {6'd0, clear_idle};
 +                cleared <= cleared_idle;
-+                clear_room <= clear_room - clear_idle + read_advance;
++                clear_room <= clear_room_idle;
              end
 -            if (cross_count[UNIT_BITS-1:0] != cross_limit[10:UNIT_SHIFT]) begin
-+            read_last <= read_count;
 +
 +            if (cross_count[UNIT_BITS-1:0] != write_count[10:UNIT_SHIFT]) begin
                  cross_count <= cross_count + 11'd1;
              end
              write_gray <= cross_count ^ (cross_count >> 1);
-@@ -98,8 +131,6 @@
+@@ -98,8 +157,6 @@
      wire [10:0] read_gray_synced;
      wire [10:0] read_binary;
      reg         read_zero_seen;
@@ -368,7 +425,7 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
  
      frl_sync #(
          .WIDTH(11)
-@@ -120,7 +151,6 @@
+@@ -120,7 +177,6 @@
          if (!wrst_n) begin
              read_zero_seen <= 1'b0;
              read_count <= 11'd0;
@@ -376,48 +433,29 @@ diff -ruN base/rtl/frl_video_fifo.v new/rtl/frl_video_fifo.v
              wr_space <= 1'b0;
              wr_room <= 12'd0;
          end else begin
-@@ -128,9 +158,8 @@
+@@ -128,9 +184,9 @@
                  read_zero_seen <= 1'b1;
              end
              read_count <= read_zero_seen ? read_binary : 11'd0;
 -            used <= write_count - (read_count << UNIT_SHIFT);
 -            wr_space <= (used <= SPACE_LEVEL);
 -            wr_room <= (used <= SPACE_LEVEL) ? {1'b0, SPACE_LEVEL - used} + 12'd1 : 12'd0;
-+            wr_space <= ~room_next[12] && room_next != 13'd0;
-+            wr_room <= (~room_next[12] && room_next != 13'd0) ? room_next[11:0] : 12'd0;
++            wr_space <= ~room_next[COUNT_BITS] && room_next != {(COUNT_BITS+1){1'b0}};
++            wr_room <= (~room_next[COUNT_BITS] && room_next != {(COUNT_BITS+1){1'b0}}) ?
++                       {{(12-COUNT_BITS){1'b0}}, room_next[COUNT_BITS-1:0]} : 12'd0;
          end
      end
  
-@@ -153,8 +182,9 @@
+@@ -153,6 +209,8 @@
              reg [PACK_WIDTH-1:0] write_data;
              reg [6:0]            write_address;
  
-+            // a clearing write takes zeros
++            // wr_data is zero in a cycle without a packer write, so a
++            // clearing write takes it as it is
              always @(posedge wclk) begin
--                write_data <= wr_data;
-+                write_data <= wr_data & {PACK_WIDTH{wr_valid}};
+                 write_data <= wr_data;
                  write_address <= slice_pointer[10:4];
-             end
- 
-@@ -164,7 +194,7 @@
-             reg [PACK_WIDTH-1:0] second_data;
- 
-             always @(posedge wclk) begin
--                second_data <= wr_size[1] ? {PACK_WIDTH{1'b0}} : wr_data;
-+                second_data <= (wr_size[1] | ~wr_valid) ? {PACK_WIDTH{1'b0}} : wr_data;
-             end
- 
-             for (m = 0; m < 16; m = m + 1) begin : g_macro
-@@ -204,7 +234,7 @@
-                 end
- 
-                 always @(posedge wclk) begin
--                    own_data <= slice_data;
-+                    own_data <= wr_valid ? slice_data : 64'd0;
-                     own_address <= slice_pointer[10:4] + {6'd0, wrapped};
-                 end
- 
-@@ -223,7 +253,7 @@
+@@ -223,7 +281,7 @@
                  if (!wrst_n) begin
                      write_enable <= 1'b0;
                  end else begin
