@@ -301,3 +301,13 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,730.3
      - ``route_15.rst``
+   * - route_16
+     - 1334e86 (``make final``, empty ``build/flow``), ``make signoff`` at 40cbabe (release 1.5 source)
+     - GDS, hold ECO, ``signoff run``: PASS; own utilization check FAIL (54.15% at start)
+     - +24.0 (``full``, SS, sign-off)
+     - 0.0
+     - +11.2 (FF, every mode, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,788.8
+     - ``route_16.rst``
