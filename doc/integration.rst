@@ -510,9 +510,10 @@ with release 1.3's.
 Figures
 -------
 
-Every figure below comes from ``route_15`` (release 1.4), its sign-off run
-and ``make views`` on its database. A later run will replace the whole
-table.
+Every figure below comes from ``route_17`` (release 1.5), its sign-off run
+and ``make views`` on its database, except the rows of clock arrival at the
+mean register and of the worst paths between ``aclk`` and ``vclk``, which
+are ``route_15``'s and were not read again for ``route_17``.
 
 .. list-table::
    :header-rows: 1
@@ -521,12 +522,13 @@ table.
      - value
      - conditions
    * - power
-     - 69.4 mW, of which 51.0 mW is the register files' own figure, 4.8 mW
-       their pins in the typical view, 6.5 mW the clock tree and 5.4 mW the
-       registers
+     - 71.1 mW, of which 51.0 mW is the register files' own figure, 6.3 mW
+       their pins in the typical view (2.7 mW at ``wclk``, where the FIFO's
+       clearing writes add to the data writes), 6.4 mW the clock tree and
+       5.5 mW the registers
      - bench workload (4K120 at 30 bpp on 4x12), TT at 0.70 V
    * - static IR drop, worst rail
-     - 0.41% (2.87 mV)
+     - 0.42% (2.95 mV)
      - at that power, fed over the M9 pins
    * - ``vclk`` / ``aclk`` arrival at the register that the SDC takes for
        the mean arrival, from which the port budgets count
@@ -546,10 +548,10 @@ table.
        checks with ``--release``
      - ``shift`` with ``scan_en`` free, capture timed
    * - own checks
-     - every one passes; ``scan_clk`` skew in ``shift`` 67.2 ps over every
-       sink, insertion under ``scan_clk`` at most 326.1 ps for ``aclk`` and
-       ``vclk`` (350 ps limit) and 342.1 ps for ``lclk`` (400 ps), ``aclk``
-       and ``vclk`` 52.2 ps as one group
+     - every one passes; ``scan_clk`` skew in ``shift`` 69.1 ps over every
+       sink, insertion under ``scan_clk`` at most 334.6 ps for ``aclk`` and
+       ``vclk`` (350 ps limit) and 341.8 ps for ``lclk`` (400 ps), ``aclk``
+       and ``vclk`` 63.2 ps as one group
      - own clock check, SS
 
 An ``aclk`` that reaches its pin later than ``vclk`` by up to the hold
@@ -558,7 +560,8 @@ to ``vclk``, keeps hold; setup allows the setup slacks the same way at SS.
 
 The first cell behind each data input port (``vid_*``, ``isl_*``,
 ``s_axi_*``, ``scdc_*``) is one of the library's hold buffers, ``HB1xp67``
-to ``HB4xp67`` RVT, for 162 of the 173 ports (``route_15``), so that the
+to ``HB4xp67`` RVT, for 162 of the 173 ports (``route_15``; not counted
+again for ``route_17``), so that the
 port budgets' hold is met inside the block; the timing models carry these
 ports' pin capacitance and their hold and setup arcs as they stand.
 
@@ -574,16 +577,16 @@ The timing models carry the block's clock latency on each clock pin, as
      - clock pin, min / max
    * - ``full``
      - SS / TT / FF
-     - ``vclk`` 194.8 / 245.8, 149.2 / 193.5, 124.7 / 167.4; ``aclk``
-       175.0 / 195.5, 131.1 / 149.8, 105.8 / 124.0; ``lclk_hi`` 218.9 /
-       293.1, 159.1 / 224.9, 123.8 / 188.1
+     - ``vclk`` 190.6 / 252.7, 145.8 / 203.5, 121.8 / 177.9; ``aclk``
+       169.8 / 205.3, 128.3 / 160.3, 104.4 / 135.5; ``lclk_hi`` 217.5 /
+       293.2, 158.1 / 224.8, 123.0 / 188.1
    * - ``fallback``
      - SS / TT / FF
-     - ``vclk`` and ``aclk`` as in ``full``; ``lclk_lo`` 217.3 / 292.8,
-       158.1 / 224.6, 123.1 / 187.7
+     - ``vclk`` and ``aclk`` as in ``full``; ``lclk_lo`` 216.0 / 291.4,
+       157.2 / 223.6, 122.4 / 187.0
    * - ``shift``
      - SS / TT / FF
-     - ``scan_clk`` 228.6 / 303.9, 167.0 / 233.4, 130.9 / 197.5
+     - ``scan_clk`` 226.8 / 304.1, 166.1 / 233.5, 130.3 / 203.3
 
 The top's tree must allow for these latencies, and its hold checks into the
 block read them from the fast model.
@@ -599,9 +602,9 @@ therefore rest on the typical view and are estimates:
 
 * the slack at SS and FF of every path to or from a register file, which
   includes the FIFO write and read paths,
-* the register files' power, 55.8 of the 68.7 mW (51.0 mW of their own
-  from the specification, 4.8 mW at their pins from the typical view at
-  0.70 V),
+* the register files' power, 57.3 of the 71.1 mW of ``route_17`` (51.0 mW
+  of their own from the specification, 6.3 mW at their pins from the
+  typical view at 0.70 V),
 * the static IR drop, which that power dominates.
 
 Views

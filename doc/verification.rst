@@ -381,7 +381,14 @@ them on; a scratch copy in which the count is wrong where the header write
 reads it fails ``short_runs`` and 11 of the 12 runs. On the release 1.4
 source the draw had a third survivor, ``lane_on`` held high (no port shows a
 lane's clock, and a lane that is off is reset to its seed before it is used
-again); the draw of the release source does not hold that mutant.
+again); the draw of the release source does not hold that mutant. Sign-off's run
+of ``route_17`` drew a different set and caught 27 of 30: mutants 4 and 26
+above survive, and so does mutant 11, which lowers ``ROOM_OFFSET`` by one in
+the FIFO's room for a cycle without a write (``room_idle``), so that the
+write side sees one unit more room in such cycles. No run fills the FIFO to
+within one unit of its limit with the link stopped, where a write or a line
+start would be taken that the specification's level refuses; that test is
+still to be written (a listed miss).
 
 A second top, ``frl_tx_pack_tb``, holds one ``frl_tx`` at ``PACK_WIDTH``
 128 or 192 (``FRL_TB_PACK_WIDTH``) and runs ``pack_width``: three lines of

@@ -311,3 +311,13 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,788.8
      - ``route_16.rst``
+   * - route_17
+     - b90de59 (``make final``, empty ``build/flow``), ``make signoff`` at 8b601e6 (release 1.5 source)
+     - GDS, hold ECO, ``signoff run``: PASS; every own check PASS; hold at FF +8.1 ps against the 10 ps target
+     - +73.6 (``full``, SS, sign-off)
+     - 0.0
+     - +8.1 (FF, every mode, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,759.3
+     - ``route_17.rst``

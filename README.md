@@ -10,38 +10,46 @@ rate down from 4x12 to 3x3 Gbps on failure, switching the link clock without a
 glitch while the video FIFO keeps filling. The block, `frl_tx`, is hardened
 flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed frl_tx](runs/images/route_15.png)
+![routed frl_tx](runs/images/route_17.png)
 
 ## Status
 
-**Release 1.4** is release 1.3 with spare cells in the base, the
-`CTRL.LOWEST_RATE` field, and the mends of seven RTL faults found against
-the interface specification, laid out in one new run. Its source is `rtl/`
-with the patch series `eco/lowest_rate` and `eco/repairs` applied in that
+**Release 1.5** is release 1.4 with the mends of two RTL faults, laid out
+in one new run, `route_17`. Its source is `rtl/` with the patch series
+`eco/lowest_rate`, `eco/repairs` and `eco/repairs_1_5` applied in that
 order (`make eco-src` writes it to `build/eco/src`). `rtl/` and the locked
 `tb/` stay release 1.3's; the flow, `signoff/frl_tx.toml` and the bench
-copy read the patched source.
+copy read the patched source. The mends (design review R49 and R50):
 
-Release 1.4 is the commit whose message begins "Release 1.4"; on
-`route_15`'s database `signoff run --release` gives **SIGNOFF PASS** (29
+- The video FIFO clears each unit once it has been read, in `vclk` cycles
+  without a write, and offers only cleared space as room, so the zero words
+  that short DE runs owe need no writes. Short DE runs lose no line while
+  the FIFO has room, however many come in a row, at every `PACK_WIDTH`.
+- `phy_rate` follows one register that sees `lclk_rst_n` at the edge of a
+  word's first characters, so a rate word that the reset cuts never reaches
+  `phy_rate`, and its bits cannot split.
+
+Release 1.5 is the commit whose message begins "Release 1.5"; on
+`route_17`'s database `signoff run --release` gives **SIGNOFF PASS** (29
 checks).
 
-Every figure in this section comes from run `route_15`
-(`runs/route_15.rst`): the database of `route_14` (one `make signoff` of
-c18a543, 8 threads) taken through the hold ECO's third round that commit
-5dfe1c0 added, then the finish stage, `signoff run signoff/frl_tx.toml
---record` in `full`, `fallback` and `shift`, and the own checks and reports,
-by `make signoff` at 5dfe1c0:
-**SIGNOFF PASS** (28 checks) in `full`, `fallback` and `shift`, every own
-check passes, and every target below is met.
+Every figure in this section comes from run `route_17`
+(`runs/route_17.rst`): `make final` of b90de59 with an empty `build/flow`
+and 8 threads, then `make signoff` on the same inputs at 8b601e6, 140
+minutes in all: **SIGNOFF PASS** (28 checks) in `full`, `fallback` and
+`shift`, every own check passes, and every target below is met. Hold at FF
+is +8.1 ps, under the +10 ps that the power and area job set (sign-off's
+bar is 0 ps).
+The first layout of the same mends, `route_16`, passed sign-off but started
+at 54.15% utilization; `route_17` lays out the trimmed FIFO.
 
-The same change was first made as a metal-only ECO on the spare cells of
-`route_13` (`eco_01`, `runs/eco_01.rst`), whose sign-off failed
-(`electrical`, `equiv`). The layout of release 1.4 carries the change
-itself, so the ECO's scripts (`eco/metal.mk`, `eco/map_change.py`,
-`eco/apply_change.tcl`, `eco/change_timing.tcl`, `eco/compare_lef.py` and
-`signoff/frl_tx_lowest_rate.toml`) stay in the tree outside the build and
-CI; they run at commit 7f84853.
+**Release 1.4** is commit 88f5d7d (`route_15`). The metal-only ECO of
+`route_13` that first carried `CTRL.LOWEST_RATE` (`eco_01`,
+`runs/eco_01.rst`) failed sign-off (`electrical`, `equiv`) and is not
+needed by any later layout; its scripts (`eco/metal.mk`,
+`eco/map_change.py`, `eco/apply_change.tcl`, `eco/change_timing.tcl`,
+`eco/compare_lef.py` and `signoff/frl_tx_lowest_rate.toml`) stay in the
+tree outside the build and CI and run at commit 7f84853.
 
 **Release 1.3** is commit 523f859 (`route_12`, flow of 2be68d7); release
 1.2 was commit 9ed3e45 (`route_11`), release 1.1 commit 6d7a600
@@ -53,33 +61,35 @@ its reason from a report, a review or a failing test: 297198c registers the
 packer's character hits once, so that sign-off's `rtl` check can pair every
 register; 5a3294c clocks each register file port through its own clock gate,
 because the register files' clock pins drew 89.6 of route_09's 156.9 mW;
-`eco/lowest_rate/rtl.patch` adds the field (design review R32 to R41); and
-`eco/repairs/rtl.patch` mends the faults of design review R42 to R48.
+`eco/lowest_rate/rtl.patch` adds the field (design review R32 to R41);
+`eco/repairs/rtl.patch` mends the faults of design review R42 to R48; and
+`eco/repairs_1_5/rtl.patch` those of R49 and R50.
 
-| target | specification | measured (`route_15`) |
+| target | specification | measured (`route_17`) |
 |---|---|---|
-| setup, every mode and corner after routing | met | met; worst +70.3 ps (SS, `full` and `fallback`), +726.3 ps in `shift`; TNS 0 |
-| hold, every mode and corner after routing | met | met; worst +11.4 ps (FF, every mode), +19.1 ps (TT), +28.8 ps (SS) |
+| setup, every mode and corner after routing | met | met; worst +73.6 ps (SS, `full` and `fallback`), +738.8 ps in `shift`; TNS 0 |
+| hold, every mode and corner after routing | met | met; worst +8.1 ps (FF, every mode), +16.1 ps (TT), +23.5 ps (SS) |
 | `shift` capture paths between trees | met | timed (`scan_en` free); no miss (`make capture-pairs`) |
-| slew, capacitance, port buffers | Liberty and SDC limits | met; worst slew 297 ps at SS against 320 ps |
-| clock skew per domain and mode | 80 ps | `aclk` 13.2 ps, `lclk` 61.6 ps, `vclk` 41.2 ps; `aclk` and `vclk` as one group 52.2 ps; under `scan_clk` 61.6 ps over the three trees, 67.2 ps over every sink |
-| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 222.8 ps, `lclk` 311.9 ps, `vclk` 261.8 ps; under `scan_clk`: `aclk` 321.9 ps, `lclk` 342.1 ps, `vclk` 326.1 ps |
-| static IR drop | 2.5% per rail | 0.41% (2.87 mV), worst rail (sign-off, bench workload) |
+| slew, capacitance, port buffers | Liberty and SDC limits | met (sign-off `electrical`, 19 of 19 items) |
+| starting utilization | 53% (own check: within 1 point) | 53.89% |
+| clock skew per domain and mode | 80 ps | `aclk` 27.0 ps, `lclk` 62.8 ps, `vclk` 53.6 ps; `aclk` and `vclk` as one group 63.2 ps; under `scan_clk` 69.1 ps over the three trees and over every sink |
+| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 232.7 ps, `lclk` 311.3 ps, `vclk` 268.9 ps; under `scan_clk`: `aclk` 334.6 ps, `lclk` 341.8 ps, `vclk` 326.3 ps |
+| static IR drop | 2.5% per rail | 0.42% (2.95 mV), worst rail (sign-off, bench workload) |
 | DRC, LVS | clean | 0 DRC on the deck's windows; 0 shorts, 0 opens, 0 unlabelled ports (no LVS deck in the kit: metal traced to pins) |
 | routing | no overflow; signals to M7, M8 and M9 power | 0 detailed route violations; signals up to M7, supply pins on M9 |
 | die area | at most 16,667 um2, 1.6:1 | 163.296 by 102.060 um = 16,666.0 um2 (fixed since RTL freeze) |
-| cells | 23,500 after routing | 20,329 at synthesis, 22,901 after routing (450 spare cells included) |
-| hold buffers | at most 1,000 | 782 (272 tree, 510 ECO) |
-| power | at most 80 mW | 69.4 mW on the bench workload (55.8 mW of it in the register files) |
-| SLVT share of cells | at most 35% | 9.42% |
+| cells | 23,500 after routing | 20,598 at synthesis, 23,295 after routing (468 spare cells included) |
+| hold buffers | at most 1,000 | 925 (300 tree, 625 ECO) |
+| power | at most 80 mW | 71.1 mW on the bench workload (57.3 mW of it in the register files) |
+| SLVT share of cells | at most 35% | 9.49% |
 | switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles, at six source pairs |
 | four-state run after reset | no control output unknown | final netlist: none (15,067 samples) |
-| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 171.9 ps delay (island write), 91.5 ps skew (video read) |
+| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 170.3 ps delay and 85.0 ps skew (island write) |
 | scan shift through all 8 chains | passes | passes |
 | bench `lost_pixels`, `lane_bubbles` (4K120 at 4x12) | 0, 0 | 0, 0 |
 | mutants caught | 85%, 70% in control | 27 of 30 (90.0%), 20 of 20 in control (100%) |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches |
-| clock figures inside their limits | at least 10 ps | 12.8 ps worst (`scan_clk` skew over every sink) |
+| clock figures inside their limits | at least 10 ps | 10.9 ps worst (`scan_clk` skew over every sink) |
 
 ### Power and area job (releases 1.2 and 1.3)
 
@@ -106,34 +116,33 @@ its own extracted result (`doc/plan.rst`, `doc/floorplan.rst`).
 
 Open:
 
-- `reset_word` run alone fails on the release 1.4 source (a listed miss,
-  verification notes, section Release 1.4 bench copy): an `lclk_rst_n`
-  that falls in the last `lclk` cycle before a rate word's first
-  characters lets `phy_rate` show that rate for one cycle at the reset's
-  first edge. `phy_rate` sees the lclk reset through a register, so that an
-  assertion between edges cannot split its bits, while the lanes see it at
-  once. In run `rules` the rule's trials miss that cycle.
-- The locked bench (`tb/`) fails 7 of its 12 runs on the release 1.4 RTL
+- Hold at FF is +8.1 ps in every mode (`route_17`), under the +10 ps that
+  the power and area job set: a scan hop from the FIFO's data register to
+  the packer's word register that the hold ECO left at +8.1 ps in each of
+  its three rounds. Sign-off's hold bar is met.
+- Mutant 11 of sign-off's draw survives: `ROOM_OFFSET` one lower in the
+  FIFO's room for a cycle without a write, which lets a write or a line
+  start in one unit nearer the full FIFO. No bench run fills the FIFO to
+  that exact limit; a test that does is still to be written.
+- The locked bench (`tb/`) fails 7 of its 12 runs on the release 1.5 RTL
   (`make eco-bench-locked`), because the `LOWEST_RATE` field lies in byte 0
   of `CTRL` beside `LINK_EN` (design review R32); the bench copy passes.
 - The synchronized resets of `vclk` and `aclk` and the FIFO flush now
   assert at a clock edge through one register stage after an asynchronous
   first stage, so an assertion close to that edge has one cycle to resolve,
   as a release has.
-- When the packer fills the last word of a hole, the macro write and the
-  Gray count update fall on the same `vclk` edge, one edge less than for
-  other writes; the two-flop synchronizer on `lclk` covers it, and the own
-  Gray check passes, but no check measures that margin on its own.
-- At `PACK_WIDTH` 128 a line that follows back-to-back short DE runs with a
-  short blanking can be dropped where 256 keeps it (the hole is filled one
-  256-bit unit a cycle). Widths 128 and 192 are simulated only (bench copy,
-  `make eco-bench-pack` and the unit simulations); no layout is made at
-  either.
+- Widths 128 and 192 are simulated only (bench copy, `make eco-bench-pack`
+  and the unit simulations); no layout is made at either.
+- After a reset or flush the video FIFO's room grows from one line header to
+  the whole FIFO over 128 `vclk` cycles, so a line that follows a short DE
+  run in that time is dropped whole unless the room already covers the zero
+  words owed (interface specification, Video stream). No rule runs short DE
+  runs in that time.
 - The reference model (`model/`) keeps patterns and FFE levels in three
   cases where the RTL clears or keeps them otherwise (verification notes);
   no fixed case reaches them.
 - The metal-only ECO of `eco_01` stays failed (`electrical`, `equiv`); it is
-  not needed by release 1.4's layout.
+  not needed by release 1.5's layout.
 - The scan entry balance rests on a placement estimate that reads each tree
   up to 11 ps off after routing (`doc/plan.rst`); the flow does not correct
   it. The narrowest clock margin is the `scan_clk` skew over every sink.
@@ -145,14 +154,23 @@ Open:
 Closed:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`,
-  `doc/constraints.rst`, `doc/floorplan.rst`), review table R1 to R48
+  `doc/constraints.rst`, `doc/floorplan.rst`), review table R1 to R50
   (`doc/design_review.rst`; R26 to R31 from a reading of the register file
   clock gating, R32 to R41 from a reading of `LOWEST_RATE`, R42 to R48 from
-  a check of the release 1.4 RTL against the specification), integration
+  a check of the release 1.4 RTL against the specification, R49 and R50
+  from the same check of release 1.4's source), integration
   notes for the hub's top owner (`doc/integration.rst`). The specification
   states the reset edges of every ready output and of the state behind it,
   the pass, stop, flush and request latencies, the FIFO capacity by
   `PACK_WIDTH`, and when each count moves.
+- Release 1.5's RTL (patch `eco/repairs_1_5`): short DE runs in a row keep
+  every line while the FIFO has room, since the FIFO clears what has been
+  read and a hole needs no writes (rule `short_lines` and `make
+  eco-bench-pack`, which fail on release 1.4's source); a rate word that an
+  `lclk_rst_n` cuts never reaches `phy_rate` (rule `rate_reset`, an
+  assertion swept in 0.25 ns steps across the cycles before three rate
+  changes, which fails on release 1.4's source in one `lclk` cycle of
+  offsets in each sweep).
 - Release 1.4's RTL (patches `eco/lowest_rate` and `eco/repairs`):
   `CTRL.LOWEST_RATE`; the PHY controls on the edge of their word's first
   characters; patterns cleared when TRAIN or RUN is left; PARK waiting for
@@ -164,15 +182,15 @@ Closed:
   `make reset-reach` finds 26 places where an asserted reset reached state
   it does not reset before the mends and none after, and fails on its bad
   case.
-- Spare cells in the base: 25 groups, 450 cells, 53.95 um2 (0.35% of the
-  core), placed after global placement by `flow/spare_cells.tcl`, counted by
+- Spare cells in the base: 26 groups, 468 cells, 56.10 um2 (0.36% of the
+  core) in `route_17`, placed after global placement by `flow/spare_cells.tcl`, counted by
   the floorplan check (`doc/floorplan.rst`).
 - Murphi models of the rate change and the read pipeline (`make model`), the
   Python reference model and its fixed cases (`make cases`).
 - RTL of every unit at full size with unit benches; the top-level testbench
-  (locked since release 1.1) with 12 runs, and its copy for release 1.4
-  with 12 runs (run `rules` holds 13 rules), passing, with mutants and
-  coverage in CI.
+  (locked since release 1.1) with 12 runs, and its copy for the release
+  source with 12 runs (run `rules` holds 15 rules), passing, with mutants
+  and coverage in CI.
 - Constraints for `full`, `fallback` and `shift`; the flow from synthesis to
   GDS with our own floorplan (outline fixed at 163.296 by 102.060 um),
   macro, pin, tie cell, power grid, M7 track, scan replacement and
@@ -200,7 +218,7 @@ Closed:
   group, hold buffers by stage and endpoint class, register file clock pins
   against their writers, the scan entry estimate against the extracted
   trees, and the ECO's hold against sign-off's.
-- `make signoff` from a clean clone, with `route_05` to `route_15` as its
+- `make signoff` from a clean clone, with `route_05` to `route_17` as its
   records. `make views` takes the GDS that `make final` wrote and runs no
   flow stage.
 - Hand-off views (`make views`): abstract LEF, netlist, SPEF per corner, GDS,
@@ -219,11 +237,11 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test and case check, the bench copy with coverage and mutants by `signoff`, the reset reach check and its bad case, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case, the `PACK_WIDTH` bench at 128 and 192, and the patched model's self-test |
-| `make eco-src` | release 1.4's source in `build/eco/src`: `rtl/`, `tb/` and `model/` with the patches of `eco/lowest_rate` and `eco/repairs`; every target below that reads the RTL makes it first |
+| `make eco-src` | the release source in `build/eco/src`: `rtl/`, `tb/` and `model/` with the patches of `eco/lowest_rate`, `eco/repairs` and `eco/repairs_1_5`; every target below that reads the RTL makes it first |
 | `make eco-bench`, `make eco-bench-pack` | the bench copy's 12 runs (`signoff run --only lock,design,bench`); the `PACK_WIDTH` top at 128 and 192 |
-| `make eco-bench-locked` | the locked bench on the release 1.4 RTL (7 of 12 runs fail, design review R32; outside CI) |
+| `make eco-bench-locked` | the locked bench on the release 1.5 RTL (7 of 12 runs fail, design review R32; outside CI) |
 | `make reset-reach`, `make reset-reach-bad` | where an asynchronously asserted reset reaches, through gates, an output or a flop it does not reset (`scripts/reset_reach.py`); the second on a bad case that it must reject |
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on release 1.4's source and bench copy |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the release source and bench copy |
 | `make report-modes` | setup WNS per clock in each mode on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow stages, each saving its database under `build/flow`; `eco` repairs hold on the routed database and routes the new cells; `final` gives `6_final.odb` and `6_final.gds` |
 | `make views` | after `make final`: the hand-off views in `build/flow/views` (abstract LEF, netlist, SPEF per corner, GDS, timing models per mode and corner, and a plain SDC per mode), each read back (`make views-check`); it takes the GDS that `make final` wrote |
@@ -238,9 +256,10 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 
 `build/` is the work folder; nothing in it is committed. A release run
 starts on an empty one: `git clone`, then `make signoff` and `make views`.
-On this machine (15 cores, 8 threads for the flow) `make signoff` took 138
-minutes for release 1.4's first layout (`route_14`, beside bench runs and CI
-for part of the time), and 121 minutes for release 1.3; on another machine
+On this machine (15 cores, 8 threads for the flow) `make signoff` took 140
+minutes for release 1.5 (`route_17`: 119 for `make final`, 21 for
+sign-off and the own checks, beside bench runs for part of the time), 138
+for release 1.4's first layout and 121 for release 1.3; on another machine
 release 1.1 took 2 h 59 min, so the time depends on the machine. `make signoff` ends with an
 error while an own check misses, after every check and report has run; the
 sign-off figures are in `build/signoff/frl_tx/report.json` and the own
