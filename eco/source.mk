@@ -6,7 +6,7 @@
 # (mends of the faults left in release 1.4), each with its bench runs. The copy's own
 # design.json names the copied files from the project's root; the flow, the
 # sign-off configuration and the bench read the copy.
-ECO_SERIES  := lowest_rate repairs repairs_1_5
+ECO_SERIES  := lowest_rate repairs repairs_1_5 repairs_1_6
 ECO_SRC     := $(BUILD)/eco/src
 ECO_PATCHES := $(foreach series,$(ECO_SERIES),$(sort $(wildcard eco/$(series)/*.patch)))
 ECO_DESIGN  := $(ECO_SRC)/design.json
