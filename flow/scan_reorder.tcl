@@ -120,6 +120,19 @@ proc frl_scan_order::order_run {run} {
   set first [lindex $run 0]
   set last [lindex $run end]
   set inner [lrange $run 1 end-1]
+  # A first stage at either end of the run keeps its second stage beside it:
+  # the run's first flop keeps the flop after it, and a first stage just
+  # before the run's last flop stays last among the flops that move.
+  set head {}
+  if {[string match {*.first_stage*} [$first getName]]} {
+    set head [list [lindex $inner 0]]
+    set inner [lrange $inner 1 end]
+  }
+  set tail {}
+  if {[llength $inner] && [string match {*.first_stage*} [[lindex $inner end] getName]]} {
+    set tail [list [lindex $inner end]]
+    set inner [lrange $inner 0 end-1]
+  }
   # Units: a synchronizer's first stage and the flop behind it stay together.
   set units {}
   for {set i 0} {$i < [llength $inner]} {incr i} {
@@ -142,8 +155,8 @@ proc frl_scan_order::order_run {run} {
   foreach unit $units {
     dict lappend bands [expr {int(($latest - [arrival [lindex $unit 0]]) / $band_ps)}] $unit
   }
-  set order [list $first]
-  lassign [point $first] cx cy
+  set order [list $first {*}$head]
+  lassign [point [lindex $order end]] cx cy
   foreach band [lsort -integer [dict keys $bands]] {
     set remaining [dict get $bands $band]
     while {[llength $remaining]} {
@@ -163,7 +176,7 @@ proc frl_scan_order::order_run {run} {
       lassign [point [lindex $unit end]] cx cy
     }
   }
-  lappend order $last
+  lappend order {*}$tail $last
   if {[llength $order] != [llength $run]} {
     utl::error FLW 985 "Scan order: a run of [llength $run] flops came back with [llength $order]."
   }
