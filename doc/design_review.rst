@@ -13,8 +13,9 @@ come from a reading of the ``LOWEST_RATE`` change and its specification
 that traced each case through the patched RTL on a unit bench of the
 training controller and the register block. R42 to R48 come from a check
 of the patched RTL against the specification at ``PACK_WIDTH`` 256 and 128,
-with input that the specification allows, and R49 and R50 from a check of
-release 1.4's source in the same way. The last column names the tests and runs that exist; where one does not
+with input that the specification allows, R49 and R50 from a check of
+release 1.4's source in the same way, and R51 from the same check of release
+1.5's source. The last column names the tests and runs that exist; where one does not
 exist yet the column says so. Bench runs are named by their ``+test``
 argument.
 
@@ -499,6 +500,23 @@ argument.
        split.
      - run ``rules``, rule ``rate_reset`` (the assertion swept across the
        cycles before the change)
+   * - R51
+     - high
+     - ``VIDEO`` 1920 pixels at 30 bpp at 4x12, FIFO empty, ``vclk_rst_n`` or
+       ``lclk_rst_n`` pulsed, then 10 cycles without ``vid_valid`` and DE
+       runs of 10, 1920 and 1920 pixels with 8 low cycles between: the first
+       1920-pixel line was dropped whole, because a reset or flush left no
+       space cleared and the room grew by one row a cycle while the 10-pixel
+       run owed 223 zero words.
+     - A reset or flush takes the whole FIFO as room. Until every row has
+       been written or scrubbed once, the first write into a row fills the
+       rest of it with zeros, a scrub zeroes untouched rows in cycles without
+       a write, and the crossing stops before the first row that may still
+       hold old data (a mark a unit at 192 bits). The scheduler registers
+       only the four selected characters instead of the 1024 read bits, which
+       makes room for the marks and gates in the fixed outline.
+     - run ``rules``, rule ``reset_room`` (both resets); ``make
+       eco-bench-pack`` (``pack_width`` at 128 and 192)
 
 The same reading worked through cases that do not break the change: gated
 and ungated behaviour (the latch holds while the clock is high, so the edge
@@ -521,3 +539,16 @@ scheduler stops), relock time-outs entering DOWN whatever the floor, writes
 during RESTART, and the first write after an aclk reset. It did not run the
 whole block, a netlist or the timing of the new paths; those are covered by
 the bench copy, sign-off of the ECO database and its run record.
+
+The reading of the R51 change traced these cases through the patched RTL
+and found them sound: a write and a scrub of the same row in consecutive
+cycles (the marks fall at the edge that takes the write, so the scrub never
+sees a written row or unit as untouched), two writes into one row in
+consecutive cycles (only the first fills), a 192-bit write over the last
+unit of one row and the first of the next, a clearing of read space during the
+first pass (it takes only units that have crossed, so never a marked one),
+a second lap of the writer before the scrub ends (it writes only cleared
+space behind the crossing), a reset during the first pass, and the order of
+a scrub's macro write against the crossing that it opens (the write lands a
+cycle before the Gray count leaves). The scheduler's read path was read for
+its two cycles from the macro read to ``lane_char``, which stay as before.

@@ -36,7 +36,7 @@ across the middle of the core. Macro ``m`` holds bank ``m/4`` and slice
 ``m%4``, so the row holds four groups from west to east, group ``s`` being
 macros ``s``, ``s+4``, ``s+8`` and ``s+12``. Each group takes one 64-bit
 slice of the packer word from the north band and returns its read data to the
-slice registers in the south band.
+scheduler's character select in the south band.
 
 The register files have all their pins on one long edge, on M4, with read
 data at the south end. Macros stand in facing pairs, MY then R0, so both pin

@@ -463,6 +463,26 @@ The static IR drop below the M9 pins, given under Figures, adds to the drop
 of the hub's grid at those pins, so the hub's own grid has only the rest of
 the hub's budget on each rail.
 
+Release 1.6
+-----------
+
+Release 1.6 mends one fault of release 1.5 (design review R51) and changes
+no port, no pin and no outline. For the hub's top owner:
+
+* After a ``vclk_rst_n`` or the flush of an ``lclk_rst_n`` the whole video
+  FIFO is room from the first ``vclk`` cycle, so a short DE run right after
+  the release costs no line. Until the write side has cleared what no write
+  has reached, at most 128 ``vclk`` cycles without a write, a hole there
+  holds back the characters behind it (interface specification, Video
+  stream), so the first lines after a reset can reach the lanes later than
+  the FIFO level alone would allow.
+* The scheduler selects its characters straight from the register files'
+  read data and the FIFO's 1024 read registers are gone, so the register
+  file outputs now drive the select logic. The read still takes two
+  ``lclk`` cycles to ``lane_char``, and the power on the bench workload fell
+  from 71.1 to 69.6 mW.
+* Every view comes from the new layout, ``route_18``.
+
 Release 1.5
 -----------
 
@@ -478,10 +498,6 @@ and no outline. For the hub's top owner:
 * An ``lclk_rst_n`` that falls before the edge of a rate word's first
   characters leaves ``phy_rate`` at the rate shown before, until it takes
   4x12 once ``lclk`` runs from ``lclk_lo``.
-* Short DE runs in a row lose no line while the video FIFO has room. The
-  FIFO's room is the read space it has cleared, which after a reset or
-  flush grows from one line header to the whole FIFO within 128 ``vclk``
-  cycles (interface specification, Video stream).
 * Every view comes from the new layout, ``route_16``.
 
 Release 1.4
@@ -510,10 +526,9 @@ with release 1.3's.
 Figures
 -------
 
-Every figure below comes from ``route_17`` (release 1.5), its sign-off run
+Every figure below comes from ``route_18`` (release 1.6), its sign-off run
 and ``make views`` on its database, except the rows of clock arrival at the
-mean register and of the worst paths between ``aclk`` and ``vclk``, which
-are ``route_15``'s and were not read again for ``route_17``.
+mean register, which are ``route_15``'s and were not read again since.
 
 .. list-table::
    :header-rows: 1
@@ -522,13 +537,13 @@ are ``route_15``'s and were not read again for ``route_17``.
      - value
      - conditions
    * - power
-     - 71.1 mW, of which 51.0 mW is the register files' own figure, 6.3 mW
+     - 69.6 mW, of which 51.0 mW is the register files' own figure, 6.4 mW
        their pins in the typical view (2.7 mW at ``wclk``, where the FIFO's
-       clearing writes add to the data writes), 6.4 mW the clock tree and
-       5.5 mW the registers
+       clearing writes add to the data writes), 5.5 mW the clock tree and
+       5.0 mW the registers
      - bench workload (4K120 at 30 bpp on 4x12), TT at 0.70 V
    * - static IR drop, worst rail
-     - 0.42% (2.95 mV)
+     - 0.42% (2.94 mV)
      - at that power, fed over the M9 pins
    * - ``vclk`` / ``aclk`` arrival at the register that the SDC takes for
        the mean arrival, from which the port budgets count
@@ -538,20 +553,20 @@ are ``route_15``'s and were not read again for ``route_17``.
      - 298.3 ps
      - SS, ``shift``
    * - worst path from ``aclk`` to ``vclk`` / ``vclk`` to ``aclk``, setup
-     - +500.1 / +121.4 ps
+     - +504.4 / +166.9 ps
      - SS, ``full``
    * - worst path from ``aclk`` to ``vclk`` / ``vclk`` to ``aclk``, hold
-     - +11.6 / +45.9 ps
+     - +12.1 / +53.2 ps
      - FF, ``full``
    * - sign-off
      - SIGNOFF PASS in ``full``, ``fallback`` and ``shift``, 29
        checks with ``--release``
      - ``shift`` with ``scan_en`` free, capture timed
    * - own checks
-     - every one passes; ``scan_clk`` skew in ``shift`` 69.1 ps over every
-       sink, insertion under ``scan_clk`` at most 334.6 ps for ``aclk`` and
-       ``vclk`` (350 ps limit) and 341.8 ps for ``lclk`` (400 ps), ``aclk``
-       and ``vclk`` 63.2 ps as one group
+     - every one passes; ``scan_clk`` skew in ``shift`` 78.6 ps over every
+       sink, insertion under ``scan_clk`` at most 341.3 ps for ``aclk`` and
+       ``vclk`` (350 ps limit) and 353.4 ps for ``lclk`` (400 ps), ``aclk``
+       and ``vclk`` 46.9 ps as one group
      - own clock check, SS
 
 An ``aclk`` that reaches its pin later than ``vclk`` by up to the hold
@@ -561,7 +576,7 @@ to ``vclk``, keeps hold; setup allows the setup slacks the same way at SS.
 The first cell behind each data input port (``vid_*``, ``isl_*``,
 ``s_axi_*``, ``scdc_*``) is one of the library's hold buffers, ``HB1xp67``
 to ``HB4xp67`` RVT, for 162 of the 173 ports (``route_15``; not counted
-again for ``route_17``), so that the
+again since), so that the
 port budgets' hold is met inside the block; the timing models carry these
 ports' pin capacitance and their hold and setup arcs as they stand.
 
@@ -577,16 +592,16 @@ The timing models carry the block's clock latency on each clock pin, as
      - clock pin, min / max
    * - ``full``
      - SS / TT / FF
-     - ``vclk`` 190.6 / 252.7, 145.8 / 203.5, 121.8 / 177.9; ``aclk``
-       169.8 / 205.3, 128.3 / 160.3, 104.4 / 135.5; ``lclk_hi`` 217.5 /
-       293.2, 158.1 / 224.8, 123.0 / 188.1
+     - ``vclk`` 211.5 / 253.6, 162.3 / 196.6, 135.6 / 166.4; ``aclk``
+       188.5 / 218.4, 141.1 / 166.5, 113.7 / 137.1; ``lclk_hi`` 218.2 /
+       303.6, 158.7 / 234.7, 123.4 / 198.4
    * - ``fallback``
      - SS / TT / FF
-     - ``vclk`` and ``aclk`` as in ``full``; ``lclk_lo`` 216.0 / 291.4,
-       157.2 / 223.6, 122.4 / 187.0
+     - ``vclk`` and ``aclk`` as in ``full``; ``lclk_lo`` 216.9 / 302.5,
+       157.7 / 234.0, 122.7 / 197.7
    * - ``shift``
      - SS / TT / FF
-     - ``scan_clk`` 226.8 / 304.1, 166.1 / 233.5, 130.3 / 203.3
+     - ``scan_clk`` 228.6 / 315.0, 167.1 / 243.8, 131.0 / 206.4
 
 The top's tree must allow for these latencies, and its hold checks into the
 block read them from the fast model.
@@ -602,8 +617,8 @@ therefore rest on the typical view and are estimates:
 
 * the slack at SS and FF of every path to or from a register file, which
   includes the FIFO write and read paths,
-* the register files' power, 57.3 of the 71.1 mW of ``route_17`` (51.0 mW
-  of their own from the specification, 6.3 mW at their pins from the
+* the register files' power, 57.4 of the 69.6 mW of ``route_18`` (51.0 mW
+  of their own from the specification, 6.4 mW at their pins from the
   typical view at 0.70 V),
 * the static IR drop, which that power dominates.
 

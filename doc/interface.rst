@@ -710,20 +710,25 @@ space as room. The level it sees therefore still counts characters read in
 the last few ``lclk`` cycles until their space is cleared, and it leaves out
 the write of the preceding ``vclk`` cycle. With the link stopped the FIFO
 drops no pixel before it holds more than 8128 characters (8112 at 192), and
-it holds at most 8192. A reset or flush leaves nothing cleared: the room
-covers a line's header from the first ``vclk`` cycle after the release (the
-second at 128 and 192) and grows by up to 64 characters a cycle, so the
-whole FIFO is room again within 128 cycles. A short DE run in that time
-keeps the line after it only if the room already covers the zero words it
-owes.
+it holds at most 8192.
+
+A reset or flush makes the whole FIFO room from the first ``vclk`` cycle
+after the release, although the macros still hold earlier data. Until every
+unit has been written or cleared once after the release, the write side
+clears, in order from the first row of 64 characters, what no write has
+reached, a row in a ``vclk`` cycle without a write or a clearing of read
+space, and the level that the read side sees stops before the first unit
+that may still hold earlier data. That pass needs at most 128 such cycles. A
+hole in space that is not cleared yet therefore holds back the characters
+behind it until it is cleared, and never costs a line.
 
 A line cut short by a full FIFO is completed with zero words after the last
 word written, so a pixel that straddles the cut keeps the bits already
 written. The dropped pixels are counted in ``PIXELS_DROPPED``. Zero words
 still owed when the next line starts need no writes: the next header is
-placed after them, in space that is already cleared. A line is dropped whole
-only when its first pixel finds no room for its header and the zero words
-still owed before it. Its pixels count in ``PIXELS_DROPPED`` and set
+placed after them, in space that is cleared before the read side sees it. A
+line is dropped whole only when its first pixel finds no room for its header
+and the zero words still owed before it. Its pixels count in ``PIXELS_DROPPED`` and set
 ``IRQ_STATUS.VIDEO_DROP``, and the line does not count in
 ``LINES_ADJUSTED``.
 

@@ -128,9 +128,15 @@ left as a hole: the FIFO places the new header after them. The write side
 clears every unit to zero once it has been read, a row of 16 slices in a
 cycle without a write, and offers only cleared space as room, so a hole
 needs no writes and any number of holes can be open. The count that crosses
-to ``lclk`` never waits for a hole and climbs one step a ``vclk`` cycle, so
-its Gray code still moves one bit at a time. A line start is dropped whole
-only when the FIFO has no room for the owed words and the header.
+to ``lclk`` climbs one step a ``vclk`` cycle, so its Gray code still moves
+one bit at a time. After a reset or flush the macros still hold earlier
+data, but the whole FIFO is room at once: the write side marks the rows that
+no write has touched since, fills the rest of a row with zeros at its first
+write, zeroes untouched rows in cycles without a write, and holds the
+crossing before the first row that may still hold old data. A hole there
+waits for its zeros, so the characters behind it are late, never lost.
+A line start is dropped whole only when the FIFO has no room for the owed
+words and the header.
 
 Each slot reads only the slices it needs: at most two adjacent macros, each
 with its own address. At four lanes after a flush the read position stays a

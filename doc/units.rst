@@ -130,14 +130,24 @@ write, counting writes in flight) and ``wr_room`` (how much more). Each unit
 is cleared to zero at ``clear_count`` once the read pointer has passed it,
 up to a row of 16 slices in a cycle without a packer write, and only the
 cleared space ahead of ``write_count`` (``cleared``) is room. A line start
-moves ``write_count`` past the owed words, which are already zero.
+moves ``write_count`` past the owed words, which are already zero. A reset
+takes the whole FIFO as cleared, and for the first pass after it the write
+side marks what may still hold old data. Below 192 bits ``untouched`` holds
+one bit a row, and the first write into an untouched row writes all 16
+macros, the units that it does not carry with zero through the data gate
+(``macro_keep``). At 192 bits a write can leave part of a unit to the next
+write, so ``unwritten`` holds one bit a unit (512). The scrub pointer
+``scrub_row`` walks the 128 rows once, passes a row without marks in a cycle
+and zeroes the marked part of a row in a cycle without a packer write or a
+clearing of read space. ``cross_count`` stops before the first unit that may
+hold old data (``cross_limit``).
 ``wr_space`` holds while the level is at most 508 words at 256 bits, 1016 at
 128 (8128 characters) or 2028 slices at 192 (8112 characters). The count
 that crosses (``cross_count``) follows ``write_count`` one step a cycle, so
 the Gray code moves one bit at a time. At 128 bits a two-word write puts the
 zero second word through its own data register. Read side: ``rd_en[15:0]``, ``rd_addr[111:0]`` (seven bits per
-macro), ``rd_slice[1023:0]`` (the slice registers, loaded in the cycle after
-the read), ``rd_words[10:0]`` (words fully sent, binary, from the
+macro), ``rd_slice[1023:0]`` (the macros' read data, valid in the cycle
+after the read), ``rd_words[10:0]`` (words fully sent, binary, from the
 scheduler), ``wr_words[10:0]`` (words written, binary, synchronized to
 lclk). Pointers cross in Gray code through ``frl_sync``.
 
@@ -211,11 +221,12 @@ Pipeline from FIFO read to PHY port
      - scheduler
      - slot decision; macros sample ``rd_en`` and ``rd_addr``
    * - 1
-     - video FIFO
-     - slice registers (macro clock to data 218 ps)
+     - scheduler
+     - the four characters selected from the macros' read data (macro clock
+       to data 218 ps)
    * - 2
      - scheduler
-     - character select into ``lane_char`` and ``lane_kind``
+     - ``lane_char`` and ``lane_kind`` by character kind
    * - 3
      - lane
      - input register

@@ -332,6 +332,26 @@ run alone as ``+test=name``.
        ``lclk_lo`` edge, and the change lies within 0.1 ns of the measured
        time. Trials on both sides of the change must occur
      - pass; in ``rules`` 45, 46 and 60 trials before the change
+   * - ``reset_room``
+     - at 4x12 with the FIFO empty, ``vclk_rst_n`` held low for 50 ns, and
+       again ``lclk_rst_n`` for 40 ns (the lines then wait while the link
+       trains again). From the release, 10 cycles without ``vid_valid``,
+       then DE runs of 10, 1920 and 1920 pixels at ``H_ACTIVE`` 1920 and 30
+       bpp with 8 low cycles before each; and from the second edge after
+       the release thirty runs of 1 to 3 pixels with 1 or 2 low cycles and
+       two whole lines at ``H_ACTIVE`` 64, and twelve runs and two lines at
+       ``H_ACTIVE`` 256 (at most 6944 characters, under the 8112 that the
+       FIFO accepts). Then, after each reset, three cases over old data: with
+       ``LINK_EN`` cleared two lines of 1920 pixels whose characters all hold
+       a one wait in the FIFO when the reset comes, and the input is the
+       first one above, or three DE runs of 1 pixel one cycle apart and two
+       lines after 2400 blank cycles, or a line, two DE runs of 1 and two
+       lines (holes over old data in rows 1 to 127 between them); the old
+       lines must never reach the link. Every line on the link in order with
+       the header fields and the zero bits after each short run,
+       ``PIXELS_DROPPED`` 0, ``LINES_ADJUSTED`` equal to the short runs, no
+       ``VIDEO_DROP``
+     - pass
 
 The results are from ``signoff run signoff/frl_tx.toml --only
 lock,design,bench`` on the release source, in which all 19
@@ -342,7 +362,12 @@ and ``rate_reset`` fails in each sweep: in 8 to 10 trials of the sweeps on
 ``lclk_hi`` (one 2.25 ns cycle of offsets, ``phy_rate`` showing the cut rate
 for about 15 ns) and in 12 of the sweep onto ``lclk_lo`` (offsets -2.75 to
 0 ns, one 3 ns cycle, 4x10 shown for 3 ns); the other thirteen rules pass
-there. On the source without
+there. On release 1.5's source (without ``eco/repairs_1_6/rtl.patch``)
+``reset_room`` fails after both resets at every width: the first 1920-pixel
+line is missing (``PIXELS_DROPPED`` 1920, ``VIDEO_COUNT`` 0x00010780,
+``VIDEO_DROP`` set), the trains at ``H_ACTIVE`` 64 and 256 lose 9 to 11
+and 9 lines, and two of the three cases over old data lose lines (the third
+holds for the mutant below); the other fifteen rules pass there. On the source without
 ``eco/repairs/rtl.patch`` the first six rules
 fail (16, 3, 20, 8, 4 and 9 errors), and so do ``word_align``,
 ``reset_word``, ``long_flush``, ``park_relock`` and ``stop_patterns``;
@@ -350,11 +375,12 @@ fail (16, 3, 20, 8, 4 and 9 errors), and so do ``word_align``,
 PARK's relock wait, and it fails on a copy of the repaired controller
 without the relock time-out clause.
 
-Known limits of the two newest rules. ``short_lines`` runs at 30 bpp with
-one valid cycle every ``vclk`` cycle only, and starts from an empty FIFO
-long after the power-up reset; no rule runs short DE runs within the 128
-``vclk`` cycles after a reset or flush, in which the FIFO's room is still
-growing (interface specification, Video stream). ``rate_reset`` sweeps in
+Known limits of the newest rules. ``short_lines`` and ``reset_room`` run at
+30 bpp with one valid cycle every ``vclk`` cycle only. ``reset_room`` runs
+each case at one phase of the super block and one seed; its first input
+relies on the link reading before the FIFO fills (after the ``lclk`` reset
+the link was framed again about 205 ns after the release), and it does not
+run the same video started long after the release. ``rate_reset`` sweeps in
 0.25 ns steps and labels its offsets to within 0.1 ns, because the status
 word is aligned to ``lclk`` only inside a window. In the sweeps from 3x6
 and 4x12 the check that the lanes are 0 from the reset's first edge takes
@@ -370,36 +396,41 @@ run and the results on release 1.4's source. At 4x12 the rate before the
 step and after the restart are the same, so the sweep onto ``lclk_lo``
 cannot see when the restart loads 4x12. Every run uses one seed.
 
-The mutation check on the release source (``make bench`` at 1334e86)
-catches 28 of 30 mutants in the general draw
-and 20 of 20 in the control draw, and coverage reaches 99.7% of lines (1155
-of 1158) and 99.1% of branches (635 of 641). Its two survivors are two of
-the three described above, in the same places: the write gate's clock of
-one macro (mutant 4) and bit 1 of ``line_words`` inverted at the register
-output (mutant 26). ``short_runs`` and ``short_lines`` pass with each of
-them on; a scratch copy in which the count is wrong where the header write
-reads it fails ``short_runs`` and 11 of the 12 runs. On the release 1.4
-source the draw had a third survivor, ``lane_on`` held high (no port shows a
-lane's clock, and a lane that is off is reset to its seed before it is used
-again); the draw of the release source does not hold that mutant. Sign-off's run
-of ``route_17`` drew a different set and caught 27 of 30: mutants 4 and 26
-above survive, and so does mutant 11, which lowers ``ROOM_OFFSET`` by one in
-the FIFO's room for a cycle without a write (``room_idle``), so that the
-write side sees one unit more room in such cycles. No run fills the FIFO to
-within one unit of its limit with the link stopped, where a write or a line
-start would be taken that the specification's level refuses; that test is
-still to be written (a listed miss).
+The mutation check on the release source (sign-off's run of ``route_18``,
+whose draw ``make bench`` repeats on the same source) catches 28 of 30
+mutants in the general draw and 20 of 20 in the control draw, and coverage
+reaches 99.7% of lines (1165 of 1168) and 99.1% of branches (647 of 653).
+Its two survivors are the write gate's clock of one macro inverted (mutant
+4) and bit 1 of ``line_words`` inverted at the register output (mutant 27).
+``short_runs`` and ``short_lines`` pass with each of them on; a scratch copy
+in which the count is wrong where the header write reads it fails
+``short_runs`` and 11 of the 12 runs. The same draw on the bench before the
+cases of ``reset_room`` over old data also let through the row mark's
+compare inverted (``mark_row == ROW`` in ``g_fill``, mutants 7 and 109),
+because every other case finds the macros cleared when the reset comes;
+those cases fail for that compare inverted in any of rows 1 to 127 and
+catch both mutants, while row 0 inverted passes (the scrub clears row 0
+before the first write can reach it, which no check proves). Earlier draws
+had other survivors: ``lane_on`` held high on the release 1.4 source (no
+port shows a lane's clock, and a lane that is off is reset to its seed
+before it is used again), and in ``route_17``'s run ``ROOM_OFFSET`` one
+lower in the FIFO's room for a cycle without a write (``room_idle``), so
+that the write side sees one unit more room in such cycles. No run fills
+the FIFO to within one unit of its limit with the link stopped, where a
+write or a line start would be taken that the specification's level
+refuses; that test is still to be written (a listed miss).
 
 A second top, ``frl_tx_pack_tb``, holds one ``frl_tx`` at ``PACK_WIDTH``
 128 or 192 (``FRL_TB_PACK_WIDTH``) and runs ``pack_width``: three lines of
 20 pixels at 24 bpp must give 144 video characters with header characters 4
 to 15 at 0, and lines of 37 pixels at 30 bpp, 100 at 36 bpp and 1024 at
 30 bpp follow, each checked by the sink against the line format, with
-``VIDEO_COUNT`` at 0 at the end, and then the three trains of
-``short_lines``. ``make eco-bench-pack`` runs it at both widths in CI. On
-the source without ``eco/repairs`` it fails at 128; on release 1.4's source
-it fails at 128 on all three trains and at 192 on the train at ``H_ACTIVE``
-64. Sign-off's
+``VIDEO_COUNT`` at 0 at the end, then the three trains of ``short_lines``
+and the cases of ``reset_room``. ``make eco-bench-pack`` runs it at both
+widths in CI. On the source without ``eco/repairs`` it fails at 128; on
+release 1.4's source it fails at 128 on all three trains and at 192 on the
+train at ``H_ACTIVE`` 64; on release 1.5's source it fails at both widths
+on every case of ``reset_room``. Sign-off's
 bench check runs only the main top at 256, and its mutants check cannot
 build a top that sets ``PACK_WIDTH``, so the mutants and coverage figures
 are those of the main top.
@@ -870,8 +901,9 @@ One rule is one lclk edge, and the write side acts between edges.
   nothing. Start and parity slots, island packets of two slots and stops come
   at random.
 * Each slot reads every slice that its characters lie in, at that macro's
-  own address. The slice registers hold exactly those slices in the next
-  cycle, and the character select checks every character against them.
+  own address. The macros' read data holds exactly those slices in the next
+  cycle, when the characters are selected, and the select checks every
+  character against them.
 * ``rd_words`` counts words whose last character has been sent, and it
   reaches the write side after a delay. The write side checks every word
   that it replaces.
@@ -901,7 +933,7 @@ Pointers count modulo twice the ring, as the Gray pointers do.
      - invariant
    * - every character is sent once and in order
      - assertion at the select
-   * - the slice register holds each character's slice at the select, so the
+   * - the read data holds each character's slice at the select, so the
        read-to-lane latency is constant without a stall
      - assertion
    * - the registered level never falls below the committed characters

@@ -321,3 +321,13 @@ figure says in brackets where it was read. Each run has its record.
      - 0 (routing, deck)
      - 3,759.3
      - ``route_17.rst``
+   * - route_18
+     - f92c1a5 (``make final``, empty ``build/flow``; stopped in the tree stage, FLW-0984), resumed at 522fd50, ``make signoff`` at b9d2699 (release 1.6 source)
+     - GDS, hold ECO, ``signoff run``: PASS; every own check PASS; worst clock margin 1.4 ps against the 10 ps target
+     - +23.7 (``full``, SS, sign-off)
+     - 0.0
+     - +10.9 (FF, every mode, sign-off)
+     - 0
+     - 0 (routing, deck)
+     - 3,474.4
+     - ``route_18.rst``

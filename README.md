@@ -10,38 +10,44 @@ rate down from 4x12 to 3x3 Gbps on failure, switching the link clock without a
 glitch while the video FIFO keeps filling. The block, `frl_tx`, is hardened
 flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed frl_tx](runs/images/route_17.png)
+![routed frl_tx](runs/images/route_18.png)
 
 ## Status
 
-**Release 1.5** is release 1.4 with the mends of two RTL faults, laid out
-in one new run, `route_17`. Its source is `rtl/` with the patch series
-`eco/lowest_rate`, `eco/repairs` and `eco/repairs_1_5` applied in that
-order (`make eco-src` writes it to `build/eco/src`). `rtl/` and the locked
-`tb/` stay release 1.3's; the flow, `signoff/frl_tx.toml` and the bench
-copy read the patched source. The mends (design review R49 and R50):
+**Release 1.6** is release 1.5 with the mend of one RTL fault (design
+review R51), laid out in one new run, `route_18`. Its source is `rtl/` with
+the patch series `eco/lowest_rate`, `eco/repairs`, `eco/repairs_1_5` and
+`eco/repairs_1_6` applied in that order (`make eco-src` writes it to
+`build/eco/src`). `rtl/` and the locked `tb/` stay release 1.3's; the flow,
+`signoff/frl_tx.toml` and the bench copy read the patched source.
 
 - The video FIFO clears each unit once it has been read, in `vclk` cycles
   without a write, and offers only cleared space as room, so the zero words
-  that short DE runs owe need no writes. Short DE runs lose no line while
-  the FIFO has room, however many come in a row, at every `PACK_WIDTH`.
-- `phy_rate` follows one register that sees `lclk_rst_n` at the edge of a
-  word's first characters, so a rate word that the reset cuts never reaches
-  `phy_rate`, and its bits cannot split.
+  that short DE runs owe need no writes. A reset or flush makes the whole
+  FIFO room at once: until every row has been written or cleared, the first
+  write into a row fills the rest of it with zeros, untouched rows are
+  cleared in cycles without a write, and the crossing to `lclk` waits at
+  the first row that may still hold old data. Short DE runs lose no line
+  while the FIFO has room, however many come in a row, from the first cycle
+  after a reset, at every `PACK_WIDTH`.
+- The scheduler selects its characters straight from the register files'
+  read data and registers only the four it sends, in place of 1024 read
+  registers, which made room for the mend in the fixed outline.
 
-Release 1.5 is the commit whose message begins "Release 1.5"; on
-`route_17`'s database `signoff run --release` gives **SIGNOFF PASS** (29
+Release 1.6 is the commit whose message begins "Release 1.6"; on
+`route_18`'s database `signoff run --release` gives **SIGNOFF PASS** (29
 checks).
 
-Every figure in this section comes from run `route_17`
-(`runs/route_17.rst`): `make final` of b90de59 with an empty `build/flow`
-and 8 threads, then `make signoff` on the same inputs at 8b601e6, 140
-minutes in all: **SIGNOFF PASS** (28 checks) in `full`, `fallback` and
-`shift`, every own check passes, and every target below is met. Hold at FF
-is +8.1 ps, under the +10 ps that the power and area job set (sign-off's
-bar is 0 ps).
-The first layout of the same mends, `route_16`, passed sign-off but started
-at 54.15% utilization; `route_17` lays out the trimmed FIFO.
+Every figure in this section comes from run `route_18`
+(`runs/route_18.rst`): `make final` of f92c1a5 with an empty `build/flow`
+and 8 threads (stopped in the tree stage, mended at 522fd50 and resumed
+from the placed database), then `make signoff` on the same inputs at
+b9d2699: **SIGNOFF PASS** (28 checks) in `full`, `fallback` and `shift`,
+every own check passes, and every target below is met but one of the power
+and area job: the `scan_clk` skew over every sink is 78.6 of 80 ps, 1.4 ps
+inside its limit against the 10 ps margin that the job set.
+
+**Release 1.5** is commit d27c3b7 (`route_17`).
 
 **Release 1.4** is commit 88f5d7d (`route_15`). The metal-only ECO of
 `route_13` that first carried `CTRL.LOWEST_RATE` (`eco_01`,
@@ -62,34 +68,35 @@ packer's character hits once, so that sign-off's `rtl` check can pair every
 register; 5a3294c clocks each register file port through its own clock gate,
 because the register files' clock pins drew 89.6 of route_09's 156.9 mW;
 `eco/lowest_rate/rtl.patch` adds the field (design review R32 to R41);
-`eco/repairs/rtl.patch` mends the faults of design review R42 to R48; and
-`eco/repairs_1_5/rtl.patch` those of R49 and R50.
+`eco/repairs/rtl.patch` mends the faults of design review R42 to R48;
+`eco/repairs_1_5/rtl.patch` those of R49 and R50; and
+`eco/repairs_1_6/rtl.patch` that of R51.
 
-| target | specification | measured (`route_17`) |
+| target | specification | measured (`route_18`) |
 |---|---|---|
-| setup, every mode and corner after routing | met | met; worst +73.6 ps (SS, `full` and `fallback`), +738.8 ps in `shift`; TNS 0 |
-| hold, every mode and corner after routing | met | met; worst +8.1 ps (FF, every mode), +16.1 ps (TT), +23.5 ps (SS) |
+| setup, every mode and corner after routing | met | met; worst +23.7 ps (SS, `full` and `fallback`), +762.5 ps in `shift`; TNS 0 |
+| hold, every mode and corner after routing | met | met; worst +10.9 ps (FF, every mode), +18.3 ps (TT), +29.4 ps (SS) |
 | `shift` capture paths between trees | met | timed (`scan_en` free); no miss (`make capture-pairs`) |
 | slew, capacitance, port buffers | Liberty and SDC limits | met (sign-off `electrical`, 19 of 19 items) |
-| starting utilization | 53% (own check: within 1 point) | 53.89% |
-| clock skew per domain and mode | 80 ps | `aclk` 27.0 ps, `lclk` 62.8 ps, `vclk` 53.6 ps; `aclk` and `vclk` as one group 63.2 ps; under `scan_clk` 69.1 ps over the three trees and over every sink |
-| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 232.7 ps, `lclk` 311.3 ps, `vclk` 268.9 ps; under `scan_clk`: `aclk` 334.6 ps, `lclk` 341.8 ps, `vclk` 326.3 ps |
-| static IR drop | 2.5% per rail | 0.42% (2.95 mV), worst rail (sign-off, bench workload) |
+| starting utilization | 53% (own check: within 1 point) | 52.70% |
+| clock skew per domain and mode | 80 ps | `aclk` 22.4 ps, `lclk` 66.6 ps, `vclk` 31.1 ps; `aclk` and `vclk` as one group 46.9 ps; under `scan_clk` 66.6 ps over the three trees, 78.6 ps over every sink |
+| clock insertion | 350 ps; 400 ps `lclk` | `full`: `aclk` 245.5 ps, `lclk` 322.2 ps, `vclk` 269.9 ps; under `scan_clk`: `aclk` 341.3 ps, `lclk` 353.4 ps, `vclk` 330.5 ps |
+| static IR drop | 2.5% per rail | 0.42% (2.94 mV), worst rail (sign-off, bench workload) |
 | DRC, LVS | clean | 0 DRC on the deck's windows; 0 shorts, 0 opens, 0 unlabelled ports (no LVS deck in the kit: metal traced to pins) |
 | routing | no overflow; signals to M7, M8 and M9 power | 0 detailed route violations; signals up to M7, supply pins on M9 |
 | die area | at most 16,667 um2, 1.6:1 | 163.296 by 102.060 um = 16,666.0 um2 (fixed since RTL freeze) |
-| cells | 23,500 after routing | 20,598 at synthesis, 23,295 after routing (468 spare cells included) |
-| hold buffers | at most 1,000 | 925 (300 tree, 625 ECO) |
-| power | at most 80 mW | 71.1 mW on the bench workload (57.3 mW of it in the register files) |
-| SLVT share of cells | at most 35% | 9.49% |
+| cells | 23,500 after routing | 21,403 at synthesis, 22,979 after routing (468 spare cells included) |
+| hold buffers | at most 1,000 | 652 (110 tree, 542 ECO) |
+| power | at most 80 mW | 69.6 mW on the bench workload (57.4 mW of it in the register files) |
+| SLVT share of cells | at most 35% | 8.75% |
 | switch on its synthesized netlist, 1,000+ switches each way | no phase under 750 ps, done within 8 `lclk_lo` cycles | 750 ps, 3.09 cycles, at six source pairs |
 | four-state run after reset | no control output unknown | final netlist: none (15,067 samples) |
-| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 170.3 ps delay and 85.0 ps skew (island write) |
+| Gray pointer buses | 841.75 ps delay, 150 ps skew | worst 207.4 ps delay and 99.9 ps skew (island write) |
 | scan shift through all 8 chains | passes | passes |
 | bench `lost_pixels`, `lane_bubbles` (4K120 at 4x12) | 0, 0 | 0, 0 |
-| mutants caught | 85%, 70% in control | 27 of 30 (90.0%), 20 of 20 in control (100%) |
+| mutants caught | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control (100%) |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches |
-| clock figures inside their limits | at least 10 ps | 10.9 ps worst (`scan_clk` skew over every sink) |
+| clock figures inside their limits | at least 10 ps | 1.4 ps worst (`scan_clk` skew over every sink, 78.6 of 80 ps), missed |
 
 ### Power and area job (releases 1.2 and 1.3)
 
@@ -116,15 +123,21 @@ its own extracted result (`doc/plan.rst`, `doc/floorplan.rst`).
 
 Open:
 
-- Hold at FF is +8.1 ps in every mode (`route_17`), under the +10 ps that
-  the power and area job set: a scan hop from the FIFO's data register to
-  the packer's word register that the hold ECO left at +8.1 ps in each of
-  its three rounds. Sign-off's hold bar is met.
-- Mutant 11 of sign-off's draw survives: `ROOM_OFFSET` one lower in the
+- The `scan_clk` skew over every sink is 78.6 ps (`route_18`), 1.4 ps
+  inside the 80 ps limit against the 10 ps margin that the power and area
+  job set, and `aclk`'s insertion under `scan_clk` is 8.7 ps inside its
+  limit: the `lclk` balance hangs the scheduler's new select registers
+  63.3 ps down a balance branch, the latest sinks under `scan_clk`, while a
+  register file's read clock is the earliest. The flow was not run again
+  for it.
+- `route_17`'s mutant draw let through `ROOM_OFFSET` one lower in the
   FIFO's room for a cycle without a write, which lets a write or a line
   start in one unit nearer the full FIFO. No bench run fills the FIFO to
   that exact limit; a test that does is still to be written.
-- The locked bench (`tb/`) fails 7 of its 12 runs on the release 1.5 RTL
+- The row mark of row 0 inverted (`mark_row == ROW` in the FIFO) passes the
+  bench; by reading it has no effect, since the scrub clears row 0 before
+  the first write can reach it, but no check proves that.
+- The locked bench (`tb/`) fails 7 of its 12 runs on the release 1.6 RTL
   (`make eco-bench-locked`), because the `LOWEST_RATE` field lies in byte 0
   of `CTRL` beside `LINK_EN` (design review R32); the bench copy passes.
 - The synchronized resets of `vclk` and `aclk` and the FIFO flush now
@@ -133,16 +146,11 @@ Open:
   as a release has.
 - Widths 128 and 192 are simulated only (bench copy, `make eco-bench-pack`
   and the unit simulations); no layout is made at either.
-- After a reset or flush the video FIFO's room grows from one line header to
-  the whole FIFO over 128 `vclk` cycles, so a line that follows a short DE
-  run in that time is dropped whole unless the room already covers the zero
-  words owed (interface specification, Video stream). No rule runs short DE
-  runs in that time.
 - The reference model (`model/`) keeps patterns and FFE levels in three
   cases where the RTL clears or keeps them otherwise (verification notes);
   no fixed case reaches them.
 - The metal-only ECO of `eco_01` stays failed (`electrical`, `equiv`); it is
-  not needed by release 1.5's layout.
+  not needed by release 1.6's layout.
 - The scan entry balance rests on a placement estimate that reads each tree
   up to 11 ps off after routing (`doc/plan.rst`); the flow does not correct
   it. The narrowest clock margin is the `scan_clk` skew over every sink.
@@ -154,15 +162,22 @@ Open:
 Closed:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`,
-  `doc/constraints.rst`, `doc/floorplan.rst`), review table R1 to R50
+  `doc/constraints.rst`, `doc/floorplan.rst`), review table R1 to R51
   (`doc/design_review.rst`; R26 to R31 from a reading of the register file
   clock gating, R32 to R41 from a reading of `LOWEST_RATE`, R42 to R48 from
   a check of the release 1.4 RTL against the specification, R49 and R50
-  from the same check of release 1.4's source), integration
+  from the same check of release 1.4's source, R51 from that of release
+  1.5's source), integration
   notes for the hub's top owner (`doc/integration.rst`). The specification
   states the reset edges of every ready output and of the state behind it,
   the pass, stop, flush and request latencies, the FIFO capacity by
   `PACK_WIDTH`, and when each count moves.
+- Release 1.6's RTL (patch `eco/repairs_1_6`): a short DE run right after
+  a reset or flush costs no line, because the whole FIFO is room at once and
+  old data is cleared or filled before the crossing passes it (rule
+  `reset_room` after a `vclk` and an `lclk` reset, with the macros cleared
+  and with old data in them, and `make eco-bench-pack`, which fail on
+  release 1.5's source).
 - Release 1.5's RTL (patch `eco/repairs_1_5`): short DE runs in a row keep
   every line while the FIFO has room, since the FIFO clears what has been
   read and a hole needs no writes (rule `short_lines` and `make
@@ -183,13 +198,13 @@ Closed:
   it does not reset before the mends and none after, and fails on its bad
   case.
 - Spare cells in the base: 26 groups, 468 cells, 56.10 um2 (0.36% of the
-  core) in `route_17`, placed after global placement by `flow/spare_cells.tcl`, counted by
+  core) in `route_18`, placed after global placement by `flow/spare_cells.tcl`, counted by
   the floorplan check (`doc/floorplan.rst`).
 - Murphi models of the rate change and the read pipeline (`make model`), the
   Python reference model and its fixed cases (`make cases`).
 - RTL of every unit at full size with unit benches; the top-level testbench
   (locked since release 1.1) with 12 runs, and its copy for the release
-  source with 12 runs (run `rules` holds 15 rules), passing, with mutants
+  source with 12 runs (run `rules` holds 16 rules), passing, with mutants
   and coverage in CI.
 - Constraints for `full`, `fallback` and `shift`; the flow from synthesis to
   GDS with our own floorplan (outline fixed at 163.296 by 102.060 um),
@@ -218,7 +233,7 @@ Closed:
   group, hold buffers by stage and endpoint class, register file clock pins
   against their writers, the scan entry estimate against the extracted
   trees, and the ECO's hold against sign-off's.
-- `make signoff` from a clean clone, with `route_05` to `route_17` as its
+- `make signoff` from a clean clone, with `route_05` to `route_18` as its
   records. `make views` takes the GDS that `make final` wrote and runs no
   flow stage.
 - Hand-off views (`make views`): abstract LEF, netlist, SPEF per corner, GDS,
@@ -237,9 +252,9 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test and case check, the bench copy with coverage and mutants by `signoff`, the reset reach check and its bad case, the flow through placement, `signoff --early` on the placed database, the floorplan check and the own checks, each check also on its bad case, the `PACK_WIDTH` bench at 128 and 192, and the patched model's self-test |
-| `make eco-src` | the release source in `build/eco/src`: `rtl/`, `tb/` and `model/` with the patches of `eco/lowest_rate`, `eco/repairs` and `eco/repairs_1_5`; every target below that reads the RTL makes it first |
+| `make eco-src` | the release source in `build/eco/src`: `rtl/`, `tb/` and `model/` with the patches of `eco/lowest_rate`, `eco/repairs`, `eco/repairs_1_5` and `eco/repairs_1_6`; every target below that reads the RTL makes it first |
 | `make eco-bench`, `make eco-bench-pack` | the bench copy's 12 runs (`signoff run --only lock,design,bench`); the `PACK_WIDTH` top at 128 and 192 |
-| `make eco-bench-locked` | the locked bench on the release 1.5 RTL (7 of 12 runs fail, design review R32; outside CI) |
+| `make eco-bench-locked` | the locked bench on the release 1.6 RTL (7 of 12 runs fail, design review R32; outside CI) |
 | `make reset-reach`, `make reset-reach-bad` | where an asynchronously asserted reset reaches, through gates, an output or a flop it does not reset (`scripts/reset_reach.py`); the second on a bad case that it must reject |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the release source and bench copy |
 | `make report-modes` | setup WNS per clock in each mode on the placed database |
@@ -256,9 +271,10 @@ KLayout and Python 3; `rumur` from Debian for `make model`.
 
 `build/` is the work folder; nothing in it is committed. A release run
 starts on an empty one: `git clone`, then `make signoff` and `make views`.
-On this machine (15 cores, 8 threads for the flow) `make signoff` took 140
-minutes for release 1.5 (`route_17`: 119 for `make final`, 21 for
-sign-off and the own checks, beside bench runs for part of the time), 138
+On this machine (15 cores, 8 threads for the flow) `make signoff` took
+about 142 minutes for release 1.6 (`route_18`: 120 for `make final` in two
+parts, 22 for sign-off and the own checks, beside bench runs for part of
+the time), 140 for release 1.5, 138
 for release 1.4's first layout and 121 for release 1.3; on another machine
 release 1.1 took 2 h 59 min, so the time depends on the machine. `make signoff` ends with an
 error while an own check misses, after every check and report has run; the
