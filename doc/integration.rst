@@ -498,7 +498,7 @@ and no outline. For the hub's top owner:
 * An ``lclk_rst_n`` that falls before the edge of a rate word's first
   characters leaves ``phy_rate`` at the rate shown before, until it takes
   4x12 once ``lclk`` runs from ``lclk_lo``.
-* Every view comes from the new layout, ``route_16``.
+* Every view comes from the new layout, ``route_17``.
 
 Release 1.4
 -----------
