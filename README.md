@@ -279,4 +279,4 @@ for release 1.4's first layout and 121 for release 1.3; on another machine
 release 1.1 took 2 h 59 min, so the time depends on the machine. `make signoff` ends with an
 error while an own check misses, after every check and report has run; the
 sign-off figures are in `build/signoff/frl_tx/report.json` and the own
-results in `build/own`. `make ci` took 15 minutes (14 min 33 s) at d27c3b7 on a clean clone.
+results in `build/own`. `make ci` took 12 minutes (12 min 12 s) at 8023576 on a clean clone.
